@@ -1,0 +1,598 @@
+Rennesa-NBE specification
+=========================
+
+Rennesa-NBE is the nonbonded-force engine of a molecular-dynamics
+accelerator. It receives cluster coordinates, pair-list entries, force tables
+and constants on a 512-bit inbound stream, evaluates Lennard-Jones and
+reaction-field Coulomb forces for four-by-four atom cluster pairs, and returns
+the accumulated force on each of its 1,024 atoms as a 128-bit stream. One
+engine is hardened as a flat ASAP7 block (level ``nbe``, top module ``nbe``)
+with a 1.0 GHz core clock ``clk``. The accelerator die carries 128 engines.
+
+Every result is defined bit for bit by this document, and the reference model
+in ``model/`` implements exactly these rules. Force sums wrap modulo 2^40, so
+the order of evaluation never changes a result.
+
+Operation
+---------
+
+A host time step loads the coordinates and parameters of up to 256 clusters
+of four atoms, writes the force tables and constants when they change,
+streams the pair list and ends with a drain command. Each pair-list entry
+names an i cluster, a j cluster and a 16-bit exclusion mask, and is evaluated
+as 16 atom pairs spread over the lanes. The pair force is added to the i atom
+and subtracted from the j atom. On drain the engine returns one 128-bit word
+per atom, in cluster and slot order, and clears the accumulators behind it.
+
+Packets take effect in stream order. A configuration packet (coordinate load,
+table write, constants) or a drain is a barrier: it is held at the parser
+until every earlier pair-list entry has finished, including the flush of the
+last i cluster and every read-add-write. Pair-list entries behind a drain
+wait for its last zero write. Configuration packets may proceed while a drain
+runs, because the drain uses only the accumulator banks. Results therefore
+never depend on timing or backpressure.
+
+Units
+-----
+
+``N`` is the lane count, parameter ``LANES`` of ``nbe`` (1 or 2). The block
+is built with N = 2. Cell and flop counts are from the first synthesis and
+are recorded in the section on size.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - function
+   * - inbound port
+     - ``nbe_inbound``
+     - two-entry skid at the port, header decode, payload routing, ordering
+       barrier, constant registers
+   * - cluster buffer
+     - ``nbe_cluster_buffer``
+     - reads i and j clusters from the coordinate SRAMs, holds the current
+       and next i and j cluster registers, drives the coordinate SRAM pins
+   * - pair sequencer
+     - ``nbe_pair_sequencer``
+     - pair-list FIFO pointers, entry prefetch, issue of atom pairs with their
+       mode, self-pair rule, i-change and end-of-list detection, tag pipeline
+   * - interaction lane (x N)
+     - ``nbe_lane``
+     - one atom pair a cycle: displacement, r squared, cutoff, table read,
+       interpolation, combination, force scalar, components
+   * - i-force reducer
+     - ``nbe_i_reducer``
+     - 4 atoms x 3 components x 40-bit accumulators and a flush copy
+   * - j-force scatter
+     - ``nbe_j_scatter``
+     - per-lane partial sums, bank-address check and stall, read-add-write per
+       bank, post-reset clear, drain, force port
+   * - wrappers
+     - ``nbe_sram_256x256``, ``nbe_sram_256x128``, ``nbe_sram_128x64``,
+       ``nbe_clock_gate``, ``nbe_reset_pipe``
+     - the SRAM macros, the ICG cell and the reset pipeline
+
+Formats
+-------
+
+All fields are little-endian within a word: field ``[h:l]`` occupies bits
+``h`` down to ``l``.
+
+Atom record (128 bits)
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - format
+   * - ``[31:0]``
+     - x
+     - unsigned fraction of the cubic box edge, 2^-32 L per unit
+   * - ``[63:32]``
+     - y
+     - as x
+   * - ``[95:64]``
+     - z
+     - as x
+   * - ``[107:96]``
+     - q, charge
+     - 12-bit two's complement
+   * - ``[117:108]``
+     - s6, square root of C6
+     - 10-bit unsigned
+   * - ``[127:118]``
+     - s12, square root of C12
+     - 10-bit unsigned
+
+A cluster is four atom records, atom ``m`` at bits ``[128m+127:128m]`` of a
+512-bit word. Atoms 0 and 1 (bits ``[255:0]``) are stored in coordinate SRAM
+``u_coord0`` and atoms 2 and 3 (bits ``[511:256]``) in ``u_coord1``, both at
+the cluster's address.
+
+Pair-list entry (32 bits)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - ``[7:0]``
+     - i cluster
+   * - ``[15:8]``
+     - j cluster
+   * - ``[31:16]``
+     - exclusion mask; bit ``4a+b`` set means that i atom ``a`` and j atom
+       ``b`` are evaluated in full
+
+Table word (128 bits)
+~~~~~~~~~~~~~~~~~~~~~
+
+Each of the 256 segments over r squared holds a value and a slope for each of
+three functions. Bits ``[127:120]`` are unused and read back as written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - format
+   * - ``[23:0]``
+     - V12, repulsion value
+     - 24-bit two's complement
+   * - ``[39:24]``
+     - S12, repulsion slope
+     - 16-bit two's complement
+   * - ``[63:40]``
+     - V6, dispersion value
+     - 24-bit two's complement
+   * - ``[79:64]``
+     - S6, dispersion slope
+     - 16-bit two's complement
+   * - ``[103:80]``
+     - Vc, reaction-field Coulomb value
+     - 24-bit two's complement
+   * - ``[119:104]``
+     - Sc, reaction-field Coulomb slope
+     - 16-bit two's complement
+
+Force word (128 bits)
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - ``[39:0]``
+     - fx, 40-bit two's complement
+   * - ``[79:40]``
+     - fy
+   * - ``[119:80]``
+     - fz
+   * - ``[126:120]``
+     - zero
+   * - ``[127]``
+     - last, set only on word 1,023 of a drain
+
+The accumulator banks store the same layout with bit 127 zero.
+
+Constants
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - name
+     - format
+     - after reset
+   * - ``rc2``, cutoff r squared
+     - 32-bit unsigned, in the units of r squared below
+     - 0
+   * - ``k_excl``, reaction-field exclusion factor
+     - 24-bit two's complement
+     - 0
+   * - ``shift``, table shift
+     - 5-bit unsigned
+     - 0
+
+With ``rc2`` zero after reset every pair lies outside the cutoff.
+
+Force computation
+-----------------
+
+The rules below define the force of one atom pair, i atom ``a`` of cluster
+``i`` and j atom ``b`` of cluster ``j``. ``>>>`` is an arithmetic shift
+(rounding towards minus infinity) and ``>>`` a logical one. ``RNE(v, k)``
+divides ``v`` by 2^k and rounds to nearest, ties to even.
+
+1. Displacement. ``dx = (x_i - x_j) mod 2^32``, read as a 32-bit two's
+   complement number, and likewise ``dy`` and ``dz``. This is the minimum
+   image in the cubic box.
+2. r squared. ``hx = dx >>> 16`` (16 bits), likewise ``hy`` and ``hz``, and
+   ``r2 = hx*hx + hy*hy + hz*hz``, a 32-bit unsigned number (at most
+   3 x 2^30).
+3. Cutoff and table address. ``seg = r2 >> shift``. The pair is inside the
+   cutoff when ``r2 < rc2`` and ``seg < 256``. The table address is
+   ``seg[7:0]`` and the fraction ``frac = ((r2 << 16) >> shift)[15:0]``, the
+   16 bits of r2 below the segment boundary.
+4. Interpolation. With the table word at the address,
+   ``F12 = V12 + ((S12 * frac) >>> 16)``, where ``frac`` is unsigned and the
+   product is signed (32 bits). ``F6`` and ``Fc`` are formed likewise from
+   their fields. Each result is a 25-bit two's complement number and never
+   overflows.
+5. Parameters. ``qq = q_i * q_j`` (24-bit two's complement),
+   ``c6 = s6_i * s6_j`` and ``c12 = s12_i * s12_j`` (20-bit unsigned), the
+   geometric combination rule.
+6. Combination. The pair's mode is decided by the sequencer (below).
+
+   * full: ``T = c12*F12 - c6*F6 + qq*Fc``
+   * exclusion: ``T = qq * k_excl``
+   * none, or outside the cutoff: ``T = 0``
+
+   ``T`` is exact in 48-bit two's complement.
+7. Force scalar. ``s = RNE(T, 20)``, saturated to the 24-bit range
+   [-2^23, 2^23 - 1].
+8. Components. ``mx = dx >>> 8`` (24 bits), likewise ``my`` and ``mz``.
+   ``fx = RNE(s*mx, 8)``, a 40-bit two's complement number that never
+   overflows, likewise ``fy`` and ``fz``.
+9. Accumulation. ``(fx, fy, fz)`` is added to the force of i atom ``a`` and
+   subtracted from that of j atom ``b``, each component modulo 2^40.
+
+Modes. For entry ``(i, j, mask)`` the pair ``(a, b)`` has mode none when
+``i == j`` and ``a >= b`` (the self-pair rule), exclusion when bit ``4a+b``
+of the mask is clear, and full otherwise. An excluded pair outside the cutoff
+gets nothing.
+
+Scaling is the host's choice. The water-box tables in ``tests/cases/`` are
+generated with the scale factors recorded beside them.
+
+Packets
+-------
+
+A packet is a header beat followed by its payload beats. Every packet
+consumes exactly the number of payload beats that its header states, whatever
+its opcode.
+
+Header beat
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - ``[3:0]``
+     - opcode
+   * - ``[31:16]``
+     - payload beat count, 0 to 65,535
+   * - ``[95:32]``
+     - the opcode's fields, below
+   * - other bits
+     - ignored
+
+.. list-table::
+   :header-rows: 1
+
+   * - opcode
+     - packet
+     - header fields
+     - payload
+   * - 1
+     - coordinate load
+     - ``[39:32]`` start cluster
+     - beat ``k`` is cluster ``(start + k) mod 256``
+   * - 2
+     - pair list
+     - ``[47:32]`` entry count ``E``
+     - entry ``e`` at bits ``[32(e mod 16)+31 : 32(e mod 16)]`` of beat
+       ``e / 16``; entries past ``E`` are ignored
+   * - 3
+     - table write
+     - ``[39:32]`` start segment
+     - beat ``k`` carries segments ``(start + 4k + m) mod 256`` at bits
+       ``[128m+127:128m]``, m = 0 to 3, written to the table of every lane
+   * - 4
+     - constants
+     - ``[63:32]`` rc2, ``[87:64]`` k_excl, ``[92:88]`` shift
+     - discarded
+   * - 5
+     - drain
+     - none
+     - discarded
+   * - others
+     - unknown
+     - none
+     - discarded with the header
+
+A pair list whose beat count is below ``ceil(E/16)`` evaluates only the
+entries that its beats carry. A pair list with ``E = 0`` evaluates nothing
+and is not a barrier. Successive pair-list packets with no barrier between
+them form one list, so an i cluster may continue across them.
+
+Lane schedule
+-------------
+
+A cluster pair takes ``16/N`` cycles. Lane ``L`` evaluates the j slots ``b``
+with ``b mod N = L``. The sequencer steps through groups ``g = 0`` to
+``4/N - 1``, and in each group through i atoms ``a = 0`` to 3 in four
+consecutive cycles; lane ``L`` takes j atom ``b = L + N*g``. Every lane
+therefore works on the same i atom in a cycle, broadcast from the i-cluster
+register set. At N = 2 an entry takes eight cycles: ``(a, g)`` runs
+``(0,0) (1,0) (2,0) (3,0) (0,1) (1,1) (2,1) (3,1)``.
+
+Each issued cycle carries a tag that travels with the pipeline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tag field
+     - meaning
+   * - valid
+     - an atom pair was issued in this position
+   * - a, g
+     - i atom and group
+   * - i, j
+     - the entry's clusters
+   * - group end
+     - ``a == 3``: every lane's partial sum for its j atom completes here
+   * - last of i
+     - the final cycle of the last entry of an i list
+   * - mode, per lane
+     - none, exclusion or full
+
+An entry is the last of its i list when the next FIFO word is an end marker
+or an entry with a different i. The sequencer starts an entry only when the
+word behind it is known, so it never guesses.
+
+Lane pipeline
+-------------
+
+A lane takes its operands in stage 1 and delivers its force components from
+the stage 11 register; the reducer and the partial sums take them in stage
+12. The tag of stage 11 is called E, and the tags of stages 10, 9 and 8 are
+E-1, E-2 and E-3. At SS a cycle leaves about 840 ps of logic after
+uncertainty, the scan flop and the derate, and a full-adder level costs about
+70 ps, so a stage holds at most about six carry-save levels or one
+carry-propagate add.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+     - SS budget (ps)
+   * - 1
+     - select the i atom (4:1 by a) and the j atom (by b); dx, dy, dz;
+       parameter products start
+     - 32-bit subtract, 300
+   * - 2
+     - squares of hx, hy, hz to carry-save form; parameter products
+     - 5 levels, 450
+   * - 3
+     - add to r2; cutoff compare; table address and fraction; parameter
+       products complete
+     - 32-bit add and compare, 550
+   * - 4
+     - table address into the SRAM, through the stall re-read multiplexer
+     - 150 plus SRAM setup
+   * - 5
+     - table word at the SRAM output, registered
+     - 218 typical clock-to-output, plus derate
+   * - 6
+     - interpolation products ``S * frac`` to carry-save form
+     - 6 levels, 450
+   * - 7
+     - add the values, giving F12, F6 and Fc
+     - 32-bit add, 350
+   * - 8
+     - combination products ``c12*F12``, ``c6*F6``, ``qq*Fc`` or
+       ``qq*k_excl``, Booth coded, to carry-save form
+     - 6 levels, 550
+   * - 9
+     - add the three products, round to nearest even, saturate to 24 bits
+     - 48-bit add and round, 650
+   * - 10
+     - component products ``s*mx``, ``s*my``, ``s*mz``, Booth coded, to
+       carry-save form
+     - 5 levels, 450
+   * - 11
+     - add and round to the 40-bit format
+     - 48-bit add and round, 600
+   * - 12
+     - into the i reducer and the lane's j partial sum
+     - 40-bit three-input add, 500
+
+Every lane register, the sequencer, the cluster buffer, the reducer
+accumulators and the partial sums hold together in a stalled cycle (below).
+
+Scatter, stall and drain
+------------------------
+
+Banks
+~~~~~
+
+Bank ``b`` (``u_jacc0`` to ``u_jacc3``) holds slot ``b`` of every cluster at
+the cluster's address, in the force word layout. The force on i atom ``a`` of
+cluster ``i`` is added to bank ``a`` at address ``i``, and the force on j atom
+``b`` of cluster ``j`` to bank ``b`` at address ``j``.
+
+Read-add-write
+~~~~~~~~~~~~~~
+
+A read-add-write (RAW) issued in cycle ``t`` reads the bank in ``t``,
+registers the SRAM output in ``t+1``, adds in ``t+2`` and writes in ``t+3``.
+It uses the single port in ``t`` and ``t+3``, and its address is in flight
+from ``t`` to ``t+3``. A read in ``t+4`` sees the new value. A bank takes at
+most one RAW issue a cycle.
+
+Requests
+~~~~~~~~
+
+* Lane request. In a cycle that is not held and whose tag E is valid with
+  group end set, lane ``L`` issues a RAW to bank ``L + N*g`` at address
+  ``j`` with the negated sum of its four results for that j atom. The two
+  lane requests of one cycle never share a bank.
+* Flush. When the tag E with last of i set is taken, the reducer's four sums
+  move to the flush copy and four flush requests wait, one for each bank, at
+  address ``i``. The accumulators restart from zero.
+
+Lane requests have priority. A flush to bank ``b`` at address ``A`` issues in
+cycle ``t`` only when all of these hold:
+
+* no RAW issued in ``t-3`` writes bank ``b`` in ``t``;
+* no RAW in bank ``b`` issued in ``t-3``, ``t-2`` or ``t-1`` has address
+  ``A``;
+* no lane request issues to bank ``b`` in ``t``;
+* if ``t`` is not held: none of the tags E-1, E-2 and E-3 holds a lane
+  request to bank ``b`` with address ``A``, and E-3 holds no lane request to
+  bank ``b`` at all (its read would meet the flush's write in ``t+3``).
+
+A held lane request reserves neither a port slot nor an address, so a flush
+can always drain while the front end is held.
+
+Stall
+~~~~~
+
+In cycle ``t`` the bank-address check judges the tag that will be E in
+``t+1``: E itself if ``t`` is held, else E-1. That cycle must be held when the
+tag is valid and either
+
+* it has group end set and, for a lane's bank ``b`` and address ``j``, a RAW
+  issued in ``t-2`` will write bank ``b`` in ``t+1``, or a RAW to bank ``b``
+  at address ``j`` was issued in ``t-1`` or issues in ``t`` (lane or flush);
+* or it has last of i set and the flush copy will still hold a waiting flush
+  after the grants of cycle ``t``.
+
+The result is registered. One copy holds each lane and one the sequencer,
+cluster buffer, reducer and partial sums. In a held cycle those registers
+keep their values, while RAWs in flight, flushes, the drain and the inbound
+port go on. Each conflict costs exactly one cycle, and the request is judged
+again in the held cycle.
+
+Reads under a stall
+~~~~~~~~~~~~~~~~~~~
+
+A held unit's SRAM read port (tables, coordinates and the FIFO read port)
+presents in a held cycle the address and enable that it presented in the
+cycle before, so the SRAM reads the same word again and its output is still
+there when the stage resumes. A FIFO slot is freed for writing only when its
+word has been captured in a cycle that is not held, so the inbound side can
+never overwrite a word that a held read is repeating.
+
+Drain
+~~~~~
+
+A drain starts once the engine is idle: the FIFO empty, no entry in the
+sequencer, no valid tag in the pipeline, no waiting flush and no RAW in
+flight. The scatter reads word ``w = 4c + s`` from bank ``s`` at address
+``c`` for ``w`` = 0 to 1,023, sends it on the force port and writes zero to
+that address two cycles after the read. Bit 127 of word 1,023 is set. The
+drain reader issues a read only when the four-entry output queue, counted
+with the reads in flight, has room, and it learns of words taken at the port
+one cycle late through a registered flag. The queue's head is the output
+register: ``force_ready`` drives its load enable and the select of the entry
+behind it directly, so a word is never lost or repeated, and the drain runs
+at one word a cycle while ``force_ready`` stays high. The drain ends with its
+last zero write.
+
+Post-reset clear
+~~~~~~~~~~~~~~~~
+
+When reset ends the scatter writes zero to addresses 0 to 255 of all four
+banks, one address a cycle (256 cycles). ``in_ready`` stays low until the
+clear has finished.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - size (um)
+     - use
+     - power at an access a cycle
+   * - ``u_coord0``, ``u_coord1``
+     - ``fakeram7_256x256``
+     - 33.25 x 84.0
+     - cluster records, atoms 0 and 1, and 2 and 3
+     - 5 mW each
+   * - ``u_jacc0`` to ``u_jacc3``
+     - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - j-force accumulator banks
+     - 3 mW each
+   * - ``u_table0``, ``u_table1``
+     - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - force table, one per lane
+     - 3 mW each
+   * - ``u_pairfifo``
+     - ``fakeregfile_128x64``
+     - 8.36 x 33.6
+     - pair-list FIFO, 128 words, read and write ports both on ``clk``
+     - 1.5 mW
+
+The macros' Liberty is a typical view only, so sign-off derates them by 10%
+and every figure that rests on them is an estimate. Each wrapper carries the
+project's own model of its macro: a write replaces the stored word, a read
+returns the word stored before a write in the same cycle, and the output
+after a cycle with the enable low is unknown. No logic relies on an SRAM
+output after such a cycle.
+
+A FIFO word holds one entry in bits ``[31:0]`` and, in bit 32, an end marker
+that the parser writes for every barrier packet. Bits ``[63:33]`` are zero.
+
+Clock, reset and modes
+----------------------
+
+There is one clock, ``clk``, entering on the west edge. In mode ``func`` it
+runs at 1.000 ns with 30 ps setup and 8 ps hold uncertainty and 5% OCV.
+Setup is closed at SS (0.63 V, 100 C) and hold at SS and FF. In mode
+``shift`` the same port runs at 10 ns with ``scan_en`` held at 1.
+
+``rst_n`` is active low and synchronous to ``clk``. It is registered at the
+west edge and fanned out through two further stages of replicated flops, so
+every unit sees it three cycles after the pin. Held units gate their clocks
+with the stall register, so the stall register must clear before they can
+reset: three cycles cross the pipeline, one clears the stall registers and
+one resets the held units. The minimum assertion is 8 cycles, which leaves
+three cycles of margin. While a unit's reset is asserted, and during the
+post-reset clear, ``in_ready`` and ``force_valid`` are low. A transfer taken
+in the three cycles before the reset reaches the units is lost with the rest
+of the engine's state.
+
+Reset clears the FIFO, the tags, the stall, the reducer, the scatter, the
+force queue and the constants, and starts the post-reset clear. The
+coordinate and table SRAMs are not cleared: the host reloads them after a
+reset.
+
+Scan
+----
+
+Scan is full: eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]`` with
+``scan_en``, stitched by location after the first global placement. ASAP7's
+SDFH cells have only QN, so each chain inverts. Clock gates are ICG cells
+behind ``nbe_clock_gate`` with the test enable on ``scan_en``. The SRAMs are
+not on the chains. Before stitching, ``scan_out`` is driven low.
+
+Sustained rate
+--------------
+
+Peak rate is one cluster pair every ``16/N`` cycles (8 at N = 2). The
+workload run of the testbench sends the water-box tables and coordinates, a
+pair list of ``E`` entries and a drain, with ``in_valid`` and ``force_ready``
+held high, and prints
+
+``FIGURE sustained_pct = 100 * E * (16/N) / C``
+
+where ``C`` is the number of cycles from the cycle in which the pair list's
+header beat is accepted to the cycle in which the drain's first force word is
+valid. ``C`` includes the pipeline's fill and drain, every stall and every
+flush, so the figure is a lower bound on the rate inside the list. The
+specification requires at least 85%.
