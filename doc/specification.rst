@@ -270,7 +270,8 @@ Header beat
    * - ``[31:16]``
      - payload beat count, 0 to 65,535
    * - ``[95:32]``
-     - the opcode's fields, below
+     - the opcode's fields, below; bits that the opcode does not use are
+       ignored
    * - other bits
      - ignored
 
