@@ -217,8 +217,9 @@ divides ``v`` by 2^k and rounds to nearest, ties to even.
    3 x 2^30).
 3. Cutoff and table address. ``seg = r2 >> shift``. The pair is inside the
    cutoff when ``r2 < rc2`` and ``seg < 256``. The table address is
-   ``seg[7:0]`` and the fraction ``frac = ((r2 << 16) >> shift)[15:0]``, the
-   16 bits of r2 below the segment boundary.
+   ``seg[7:0]`` and the fraction ``frac = ((r2 << 16) >> shift)[15:0]``, taken
+   on the 48-bit value ``r2 << 16``: the 16 bits of r2 below the segment
+   boundary.
 4. Interpolation. With the table word at the address,
    ``F12 = V12 + ((S12 * frac) >>> 16)``, where ``frac`` is unsigned and the
    product is signed (32 bits). ``F6`` and ``Fc`` are formed likewise from
@@ -367,15 +368,14 @@ carry-propagate add.
      - work
      - SS budget (ps)
    * - 1
-     - select the i atom (4:1 by a) and the j atom (by b); dx, dy, dz;
-       parameter products start
+     - select the i atom (4:1 by a) and the j atom (by b); dx, dy, dz
      - 32-bit subtract, 300
    * - 2
      - squares of hx, hy, hz to carry-save form; parameter products
-     - 5 levels, 450
+       complete
+     - 7 levels, 550
    * - 3
-     - add to r2; cutoff compare; table address and fraction; parameter
-       products complete
+     - add to r2; cutoff compare; table address and fraction
      - 32-bit add and compare, 550
    * - 4
      - table address into the SRAM, through the stall re-read multiplexer
