@@ -358,8 +358,9 @@ the stage 11 register; the reducer and the partial sums take them in stage
 12. The tag of stage 11 is called E, and the tags of stages 10, 9 and 8 are
 E-1, E-2 and E-3. At SS a cycle leaves about 840 ps of logic after
 uncertainty, the scan flop and the derate, and a full-adder level costs about
-70 ps, so a stage holds at most about six carry-save levels or one
-carry-propagate add.
+70 ps, so a stage holds a carry-save tree of up to about eight levels or one
+carry-propagate add, never both. The budgets below are from the lane's trial
+synthesis at SS.
 
 .. list-table::
    :header-rows: 1
@@ -392,7 +393,7 @@ carry-propagate add.
    * - 8
      - combination products ``c12*F12``, ``c6*F6``, ``qq*Fc`` or
        ``qq*k_excl``, Booth coded, to carry-save form
-     - 6 levels, 550
+     - 8 levels, 650
    * - 9
      - add the three products, round to nearest even, saturate to 24 bits
      - 48-bit add and round, 650
