@@ -359,8 +359,8 @@ the stage 11 register; the reducer and the partial sums take them in stage
 E-1, E-2 and E-3. At SS a cycle leaves about 840 ps of logic after
 uncertainty, the scan flop and the derate, and a full-adder level costs about
 70 ps, so a stage holds a carry-save tree of up to about eight levels or one
-carry-propagate add, never both. The budgets below are from the lane's trial
-synthesis at SS.
+carry-propagate add, never both. The levels below are those of the RTL's
+trees, and the times are estimates; placed timing is in the run records.
 
 .. list-table::
    :header-rows: 1
