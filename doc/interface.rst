@@ -155,16 +155,18 @@ returns 1,024 zero words (with the last flag on the final one).
 Reset
 -----
 
-``rst_n`` must be held low for at least 8 cycles. Reset reaches the units
-three cycles after ``rst_n`` is sampled low. From then until three cycles
-after ``rst_n`` is sampled high the engine is in reset, and 256 cycles of
-post-reset clear follow. During reset and the clear, ``in_ready`` and
-``force_valid`` are low and no transfer takes place on either port. A beat
-presented in the first cycle after ``rst_n`` rises waits until the clear has
-finished and is then taken as the first beat of a new packet. A beat accepted in
-the three cycles before reset reaches the units is lost with the rest of the
-engine's state, and a drain that a reset interrupts is not
-resumed.
+``rst_n`` must be held low for at least 8 cycles. Counting the first cycle in
+which ``rst_n`` is low as cycle 1, the units' reset takes effect at the end of
+cycle 4. ``in_ready`` and ``force_valid`` may still be high in cycles 1 to 4,
+and a beat or word transferred then is lost with the rest of the engine's
+state. From cycle 5 until the post-reset clear has finished, ``in_ready`` and
+``force_valid`` are low and no transfer takes place on either port.
+
+The units leave reset three cycles after ``rst_n`` rises, and the post-reset
+clear then takes 256 cycles. ``in_ready`` rises 260 cycles after the first
+cycle in which ``rst_n`` is high. A beat presented in that first cycle waits
+and is then taken as the first beat of a new packet. A drain that a reset
+interrupts is not resumed.
 
 Contention
 ----------

@@ -565,9 +565,8 @@ with the stall register, so the stall register must clear before they can
 reset: three cycles cross the pipeline, one clears the stall registers and
 one resets the held units. The minimum assertion is 8 cycles, which leaves
 three cycles of margin. While a unit's reset is asserted, and during the
-post-reset clear, ``in_ready`` and ``force_valid`` are low. A transfer taken
-in the three cycles before the reset reaches the units is lost with the rest
-of the engine's state.
+post-reset clear, ``in_ready`` and ``force_valid`` are low. The Rennesa-NBE
+interface document (section Reset) gives the cycles as seen at the ports.
 
 Reset clears the FIFO, the tags, the stall, the reducer, the scatter, the
 force queue and the constants, and starts the post-reset clear. The
@@ -591,7 +590,7 @@ workload run of the testbench sends the water-box tables and coordinates, a
 pair list of ``E`` entries and a drain, with ``in_valid`` and ``force_ready``
 held high, and prints
 
-``FIGURE sustained_pct = 100 * E * (16/N) / C``
+``FIGURE sustained_pct <value>``, with ``value = 100 * E * (16/N) / C``,
 
 where ``C`` is the number of cycles from the cycle in which the pair list's
 header beat is accepted to the cycle in which the drain's first force word is
