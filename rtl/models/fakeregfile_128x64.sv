@@ -1,0 +1,30 @@
+module fakeregfile_128x64 (
+  output logic [63:0] rdata_out,
+  input  logic [6:0]  raddr_in,
+  input  logic        ren_in,
+  input  logic        rclk,
+  input  logic [6:0]  waddr_in,
+  input  logic        wclk,
+  input  logic [63:0] wdata_in,
+  input  logic        wen_in,
+  input  logic [63:0] wmask_in
+);
+
+  logic [63:0] mem [128];
+
+  always_ff @(posedge wclk) begin
+    if (wen_in) begin
+      mem[waddr_in] <= (wdata_in & wmask_in) | (mem[waddr_in] & ~wmask_in);
+    end
+  end
+
+  // same-edge write to the read address returns the old word
+  always_ff @(posedge rclk) begin
+    if (ren_in) begin
+      rdata_out <= mem[raddr_in];
+    end else begin
+      rdata_out <= 'x;
+    end
+  end
+
+endmodule
