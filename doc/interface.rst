@@ -157,9 +157,9 @@ Reset
 
 ``rst_n`` must be held low for at least 8 cycles. Counting the first cycle in
 which ``rst_n`` is low as cycle 1, the units' reset takes effect at the end of
-cycle 4. ``in_ready`` and ``force_valid`` may still be high in cycles 1 to 4,
-and a beat or word transferred then is lost with the rest of the engine's
-state. From cycle 5 until the post-reset clear has finished, ``in_ready`` and
+cycle 4. ``in_ready`` and ``force_valid`` may still be high in cycles 1 to 4.
+A beat taken then is lost with the rest of the engine's state, and a force
+word taken then is a correct word of the interrupted drain. From cycle 5 until the post-reset clear has finished, ``in_ready`` and
 ``force_valid`` are low and no transfer takes place on either port.
 
 The units leave reset three cycles after ``rst_n`` rises, and the post-reset

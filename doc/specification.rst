@@ -52,7 +52,8 @@ are recorded in the section on size.
    * - cluster buffer
      - ``nbe_cluster_buffer``
      - reads i and j clusters from the coordinate SRAMs, holds the current
-       and next i and j cluster registers, drives the coordinate SRAM pins
+       and next i cluster registers and the current j cluster register,
+       drives the coordinate SRAM pins
    * - pair sequencer
      - ``nbe_pair_sequencer``
      - pair-list FIFO pointers, entry prefetch, issue of atom pairs with their

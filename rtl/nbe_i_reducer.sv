@@ -75,8 +75,18 @@ module nbe_i_reducer #(
   end
 
   // checks
+  // the state before the first reset is arbitrary, so the checks start
+  // only after one; the start value exists for simulation alone
+  logic checks_armed = 1'b0;
+
   always @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst && checks_armed) begin
       flush_copy_empty: assert (!flush_load || flush_pending == 4'b0000);
     end
   end

@@ -366,8 +366,18 @@ module nbe_j_scatter #(
     end
   end
 
+  // the state before the first reset is arbitrary, so the checks start
+  // only after one; the start value exists for simulation alone
+  logic checks_armed = 1'b0;
+
   always @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst && checks_armed) begin
       for (int bank = 0; bank < 4; bank++) begin
         bank_port_single: assert ((port_use[bank] & (port_use[bank] - 6'd1)) == 6'd0);
         raw_read_after_write: assert (!raw_issue[bank] || !read_in_flight[bank]);
