@@ -36,6 +36,19 @@ module nbe_lane #(
     .gclk        (clk_held)
   );
 
+  // constant copies
+  // the constants change only behind a barrier, with every lane empty, so a
+  // copy taken a cycle later has settled long before a pair reads it
+  logic [31:0] cutoff_copy;
+  logic [23:0] exclusion_copy;
+  logic [4:0]  shift_copy;
+
+  always_ff @(posedge clk) begin
+    cutoff_copy <= rc2;
+    exclusion_copy <= k_excl;
+    shift_copy <= shift;
+  end
+
   // {mz, my, mx}, {c12, c6, qq} and the modes after the cutoff
   logic [71:0] displacement_pipe [1:9];
   logic [63:0] parameter_pipe [2:7];
@@ -129,10 +142,10 @@ module nbe_lane #(
   assign r2 = r2_sum_s2 + r2_carry_s2;
 
   // r2 >> shift < 256 when no bit at or above shift + 8 is set
-  assign segment_mask = 32'hffff_ff00 << shift;
-  assign within_cutoff = (r2 < rc2) & ~|(r2 & segment_mask);
+  assign segment_mask = 32'hffff_ff00 << shift_copy;
+  assign within_cutoff = (r2 < cutoff_copy) & ~|(r2 & segment_mask);
 
-  assign window = {r2, 16'h0000} >> shift;
+  assign window = {r2, 16'h0000} >> shift_copy;
 
   assign full_pair = valid_s2 & within_cutoff & (mode_s2 == MODE_FULL);
   assign excl_pair = valid_s2 & within_cutoff & (mode_s2 == MODE_EXCL);
@@ -244,7 +257,7 @@ module nbe_lane #(
   assign c6_s7 = parameter_pipe[7][43:24];
   assign qq_s7 = parameter_pipe[7][23:0];
 
-  assign coulomb_operand = excl_pipe[7] ? {k_excl[23], k_excl} : value_s7[2];
+  assign coulomb_operand = excl_pipe[7] ? {exclusion_copy[23], exclusion_copy} : value_s7[2];
 
   nbe_booth_rows #(
     .MULTIPLICAND_WIDTH (25),
