@@ -380,12 +380,12 @@ def steps_case():
     beats += whole_list(entries)
     beats += nbe.drain()
 
-    # step 3, a pair list right behind the drain
-    beats += whole_list([(c, (c + 5) % nbe.CLUSTERS, 0xFFFF) for c in range(0, 256, 4)])
+    # step 3, a pair list right behind the drain, led by an entry on the drain's last word
+    beats += whole_list([(251, 255, 0xFFFF)] + [(c, (c + 5) % nbe.CLUSTERS, 0xFFFF) for c in range(0, 256, 4)])
     beats += nbe.drain()
     notes = ["step 1 reloads clusters 40 and 60 between lists that start on them",
              "step 2 starts with a 256-beat coordinate load behind the first drain",
-             "step 3 is a pair list directly behind the second drain"]
+             "step 3 is a pair list directly behind the second drain, led by (251, 255), which adds to the drain's last word"]
     return Case("steps", [beats], notes)
 
 
@@ -586,7 +586,10 @@ def reset_case():
     return Case("reset", segments, notes)
 
 
-# pair FIFO filled
+# pair FIFO filled, then run dry
+
+SPARSE_ENTRIES = 200
+UNKNOWN_OPCODES = [0] + list(range(6, 16))
 
 def fifo_full_case():
     rng = random.Random(8001)
@@ -600,7 +603,21 @@ def fifo_full_case():
             entries.append((i, other_cluster(rng, i), full_or_random_mask(rng)))
         previous = i
     beats += whole_list(entries) + nbe.drain()
-    notes = [f"{len(entries)} entries in one packet, one or two entries an i list, j of the first entry the previous i"]
+
+    # pad every list with an unknown packet to starve the sequencer. The
+    # bubbles move the flush stalls onto every phase of the coordinate reads.
+    sparse = []
+    while len(sparse) < SPARSE_ENTRIES:
+        i = other_cluster(rng, previous)
+        sparse.append((i, previous, full_or_random_mask(rng)))
+        previous = i
+    for entry in sparse:
+        beats += whole_list([entry])
+        padding = [rng.getrandbits(512) for _ in range(rng.randint(4, 11))]
+        beats += nbe.unknown(rng.choice(UNKNOWN_OPCODES), padding)
+    beats += nbe.drain()
+    notes = [f"{len(entries)} entries in one packet, one or two entries an i list, j of the first entry the previous i",
+             f"{len(sparse)} one-entry i lists, one a packet, each behind an unknown packet of 4 to 11 payload beats"]
     return Case("fifo_full", [beats], notes, distinct=True)
 
 

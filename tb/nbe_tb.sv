@@ -15,6 +15,8 @@ module nbe_tb #(
   localparam int STALL_LIMIT = 8192;
   localparam int MISMATCH_LIMIT = 8;
   localparam int DRAIN_WORDS = 1024;
+  localparam int TAIL_WORDS = 8;
+  localparam int TAIL_HOLD = 100;
 
   // in_ready and force_valid may still be high in the cycles before the
   // reset pipeline reaches the units, so they are judged from the fifth
@@ -503,6 +505,8 @@ module nbe_tb #(
           pick(600, hold_left);
           hold_left += 600;
         end
+        if (is_steps && position >= DRAIN_WORDS - 1 - TAIL_WORDS && position < DRAIN_WORDS - 1)
+          hold_left = TAIL_HOLD;
         if (position == DRAIN_WORDS - 1) pick(16, hold_at);
         if (cut_planned && !cut_armed && cut_kind == CUT_WORD && segment_words == cut_word + 1) begin
           cut_armed = 1'b1;
