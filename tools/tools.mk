@@ -13,3 +13,4 @@ SYNTH_RUN = $(GATESYN) $(REPO_DIR)/tools/synth.tcl
 # simulation and equivalence
 SIM_RUN = $(POPPY) sim
 EQUIV_RUN = $(EQCHECK) --config
+SIM_BENCH = $(REPO_DIR)/tools/bench_four_state.sh
