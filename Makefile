@@ -6,6 +6,8 @@ include tools/tools.mk
 
 BUILD := $(REPO_DIR)/build
 STAMPS := $(BUILD)/stamps
+
+include tb/bench.mk
 RTL_FILES ?= $(REPO_DIR)/rtl/nbe_pkg.sv $(filter-out %/nbe_pkg.sv,$(sort $(wildcard $(REPO_DIR)/rtl/*.sv)))
 
 SYNTH_DIR := $(BUILD)/synth
