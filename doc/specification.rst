@@ -583,6 +583,140 @@ SDFH cells have only QN, so each chain inverts. Clock gates are ICG cells
 behind ``nbe_clock_gate`` with the test enable on ``scan_en``. The SRAMs are
 not on the chains. Before stitching, ``scan_out`` is driven low.
 
+Ports and budgets
+-----------------
+
+Every port meets a flop at the block edge. Port delays count from the clock's
+mean arrival at the block's registers at each corner, which stands for the
+insertion delay of the neighbouring engines and routers that are balanced to
+the same 350 ps cap. An outside register therefore launches at the same
+clock arrival as an inside one, and the budgets below are the outside world's
+share of one period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - edge
+     - mode ``func``
+     - mode ``shift``
+   * - ``in_data``, ``in_valid``
+     - north
+     - input delay 450 ps
+     - as ``func``
+   * - ``in_ready``
+     - north
+     - output delay 500 ps
+     - as ``func``
+   * - ``force_data``, ``force_valid``
+     - south
+     - output delay 400 ps
+     - as ``func``
+   * - ``force_ready``
+     - south
+     - input delay 500 ps
+     - as ``func``
+   * - ``rst_n``
+     - west
+     - input delay 500 ps
+     - as ``func``
+   * - ``scan_en``
+     - west
+     - held at 0
+     - held at 1
+   * - ``scan_in``, ``scan_out``
+     - west
+     - 500 ps
+     - 4,000 ps
+
+``force_ready`` drives the output register's load enable and the skid select
+through a buffer tree of about 130 loads, which fits in the 500 ps left after
+its budget. Inputs are driven by a ``BUFx4`` cell and outputs carry 5 fF.
+
+Size
+----
+
+The block is built at two lanes, the planned count, which also comes nearest
+the 50,000 placed cells of the statement of work, since one lane would take
+about 16,800 cells away. The first synthesis at SS (commit 341832c) counted 50,868 cells and
+10,933 flops, and placement 56,912 cells with port and repair buffers (runs
+table, run 02).
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - instance
+     - cells after synthesis
+   * - interaction lane 0
+     - ``g_lane[0].u_lane``
+     - 16,769
+   * - interaction lane 1
+     - ``g_lane[1].u_lane``
+     - 16,790
+   * - j-force scatter
+     - ``u_scatter``
+     - 6,763
+   * - inbound port
+     - ``u_inbound``
+     - 2,493
+   * - i-force reducer
+     - ``u_reducer``
+     - 2,250
+   * - cluster buffer
+     - ``u_cluster``
+     - 2,165
+   * - pair sequencer
+     - ``u_sequencer``
+     - 856
+   * - SRAM wrappers and reset pipeline
+     - ``u_coord*``, ``u_jacc*``, ``u_table*``, ``u_pairfifo``, ``u_reset``
+     - 945
+   * - top level (clock gates, glue)
+     - ``nbe``
+     - 1,835
+
+The lanes carry more flops than the plan's estimate (about 2,150 each)
+because dx, dy and dz travel through nine stages for the component products.
+
+Floorplan
+---------
+
+The outline is a rectangle near 1.4:1, long edge east-west, sized at the
+floorplan for 54% utilisation of cells and macros over the core. Flops count
+at the area of their scan twin, which replaces them right after the
+floorplan. The core height is rounded to a multiple of 2.16 um, the least
+common multiple of the 0.27 um rows and the 0.048 um M4 tracks, so that a
+macro flush with the north or south edge has its M4 pins on track.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - cell area, flops at scan area
+     - 8,655 um2
+   * - macro area
+     - 14,294 um2
+   * - core
+     - 242.892 x 174.960 um (42,496 um2, 1.39:1)
+   * - die
+     - 247.212 x 179.280 um, 2.16 um margin
+   * - utilisation at the floorplan
+     - 54.0%
+
+The coordinate SRAMs sit in the north-west and north-east corners, ``u_coord0``
+in MY and ``u_coord1`` in R0, so that both pin edges face the middle. The
+pair FIFO stands against the north edge in the middle, between the two
+groups of inbound pins. Along the south edge, centred and clear of the corner
+SRAMs' columns, stand ``u_table0`` (MY), ``u_jacc0`` (R0), ``u_jacc1`` (MY),
+``u_jacc2`` (R0), ``u_jacc3`` (MY) and ``u_table1`` (R0). Facing pin edges
+share a channel of 20 um, and the force pins leave through the channel
+between ``u_jacc1`` and ``u_jacc2``. Backs of the bank pairs touch halo to
+halo. Every macro has a 2 um placement halo, lies on the manufacturing grid,
+flush with the core edge, in R0 or MY only. Clock, reset and scan pins are on
+the west edge below ``u_coord0``.
+
 Sustained rate
 --------------
 
