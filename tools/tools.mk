@@ -14,3 +14,8 @@ SYNTH_RUN = $(GATESYN) $(REPO_DIR)/tools/synth.tcl
 SIM_RUN = $(POPPY) sim
 EQUIV_RUN = $(EQCHECK) --config
 SIM_BENCH = $(REPO_DIR)/tools/bench_four_state.sh
+
+# checks of the RTL and the placed netlist, each followed by the testbench top
+RTL_SIM_RUN = $(POPPY) sim --threads $(CHECK_THREADS) --top
+GATE_SIM_RUN = $(POPPY) sim -nospecify --threads $(CHECK_THREADS) --top
+EQUIV_SCRIPT = EQUIV_REF="$(GATESYN) ref" EQUIV_RUN="$(EQUIV_RUN)" $(REPO_DIR)/tools/equiv.sh
