@@ -17,9 +17,10 @@ REPORTS := $(FLOW_WORK)/reports/asap7/nbe/base
 LOGS := $(FLOW_WORK)/logs/asap7/nbe/base
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 SRAM_MACROS := fakeram7_256x256 fakeram_256x128 fakeregfile_128x64
-SLOW_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE, \
-	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
+corner_libs = $(filter-out %_250407.lib.gz,$(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE, \
+	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*)))) \
 	$(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+SLOW_LIBS := $(call corner_libs,SS)
 TIMING_ENV = LIBS="$(SLOW_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR)
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -30,8 +31,10 @@ SAVE_DEF = for stage in $(1); do \
 	ODB=$(RESULTS)/$$stage.odb DEF=$(RESULTS)/$$stage.def $(LAYOUT_RUN) $(REPO_DIR)/flow/write_def.tcl \
 	> $(LOGS)/$$stage.def.log 2>&1 || { tail -20 $(LOGS)/$$stage.def.log; exit 1; }; done
 
-.PHONY: all synth floorplan place globalplace resize detailplace flow-ci check-floorplan \
-	check-floorplan-fault place-report picture clean-flow FORCE
+.PHONY: all synth floorplan place globalplace resize detailplace cts groute route final gds clock-report \
+	clock-report-cts clock-report-fault stall-slack stall-slack-fault slvt-share slvt-share-fault check-routed \
+	check-routed-fault power-sources flow-ci \
+	check-floorplan check-floorplan-fault place-report picture picture-routed clean-flow FORCE
 all: place
 
 FORCE:
@@ -103,6 +106,135 @@ globalplace: $(RESULTS)/3_3_place_gp.def
 resize: $(RESULTS)/3_4_place_resized.def
 detailplace place: $(RESULTS)/3_5_place_dp.def
 
+# clock tree, from the detailed placement
+$(STAMPS)/cts: $(RESULTS)/3_5_place_dp.def FORCE
+	@scripts/stamp.sh $@ $(THREADS) -- $(RESULTS)/3_5_place_dp.def flow/config.mk flow/clock_trunk.tcl \
+		flow/clock_finish.tcl constraints/nbe_func.sdc
+
+$(RESULTS)/4_cts.def: $(STAMPS)/cts
+	rm -f $(RESULTS)/4_* $(LOGS)/4_* $(REPORTS)/4_*
+	$(ORFS) do-cts > $(LOGS)/cts.log 2>&1 || { tail -30 $(LOGS)/cts.log; exit 1; }
+	@grep -h "^Clock:" $(LOGS)/4_1_cts.log
+	@$(call SAVE_DEF,4_cts)
+
+cts: $(RESULTS)/4_cts.def
+
+# global route, judged before the detailed route starts
+$(STAMPS)/groute: $(RESULTS)/4_cts.def FORCE
+	@scripts/stamp.sh $@ $(THREADS) -- $(RESULTS)/4_cts.def flow/config.mk
+
+$(RESULTS)/5_1_grt.def: $(STAMPS)/groute
+	rm -f $(RESULTS)/5_* $(LOGS)/5_* $(REPORTS)/5_*
+	$(ORFS) do-5_1_grt > $(LOGS)/groute.log 2>&1 || { tail -30 $(LOGS)/groute.log; exit 1; }
+	@$(call SAVE_DEF,5_1_grt)
+
+groute: $(RESULTS)/5_1_grt.def
+
+# detailed route and fill
+$(STAMPS)/route: $(RESULTS)/5_1_grt.def FORCE
+	@scripts/stamp.sh $@ $(THREADS) -- $(RESULTS)/5_1_grt.def flow/config.mk
+
+$(RESULTS)/5_route.def: $(STAMPS)/route
+	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(LOGS)/5_2_* $(LOGS)/5_3_*
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(LOGS)/route.log 2>&1 || \
+		{ tail -30 $(LOGS)/route.log; exit 1; }
+	@$(call SAVE_DEF,5_2_route 5_route)
+
+route: $(RESULTS)/5_route.def
+
+# final database, DEF and the GDS merged by KLayout
+$(STAMPS)/final: $(RESULTS)/5_route.def FORCE
+	@scripts/stamp.sh $@ $(THREADS) -- $(RESULTS)/5_route.def flow/config.mk
+
+$(RESULTS)/6_final.gds: $(STAMPS)/final
+	rm -f $(RESULTS)/6_* $(LOGS)/6_* $(REPORTS)/6_*
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report > $(LOGS)/final.log 2>&1 || \
+		{ tail -30 $(LOGS)/final.log; exit 1; }
+	test -s $(RESULTS)/6_final.def
+	$(ORFS) do-gds > $(LOGS)/gds.log 2>&1 || { tail -30 $(LOGS)/gds.log; exit 1; }
+	test -s $@
+
+final gds: $(RESULTS)/6_final.gds
+
+# Clock insertion delay and skew at each corner, SRAM clock pins included.
+# clock-report reads the final block with its extracted parasitics, and
+# clock-report-cts the tree as built, on estimated wires.
+INSERTION_LIMIT ?= 350
+SKEW_LIMIT ?= 80
+CLOCK_REPORT = status=0; $(foreach corner,SS TT FF, \
+	CORNER=$(corner) LIBS="$(call corner_libs,$(corner))" PLATFORM_DIR=$(PLATFORM_DIR) ODB=$(1) SPEF=$(2) \
+	SDC=$(REPO_DIR)/constraints/nbe_func.sdc INSERTION_LIMIT=$(INSERTION_LIMIT) SKEW_LIMIT=$(SKEW_LIMIT) \
+	$(LAYOUT_RUN) $(REPO_DIR)/scripts/clock_report.tcl > $(LOGS)/clock_$(corner).log 2>&1 || status=$$?; \
+	grep "^clock \|^FAIL" $(LOGS)/clock_$(corner).log || tail -5 $(LOGS)/clock_$(corner).log;)
+
+clock-report: $(RESULTS)/6_final.gds
+	@$(call CLOCK_REPORT,$(RESULTS)/6_final.odb,$(RESULTS)/6_final.spef) exit $$status
+
+clock-report-cts: $(RESULTS)/4_cts.def
+	@$(call CLOCK_REPORT,$(RESULTS)/4_cts.odb,) exit $$status
+
+# The report must fail on limits that the tree cannot meet, and on parasitics
+# that cannot be read.
+clock-report-fault: $(RESULTS)/4_cts.def
+	@if $(MAKE) --no-print-directory clock-report-cts INSERTION_LIMIT=200 SKEW_LIMIT=10; then \
+		echo "clock-report-fault: limits of 200 and 10 ps passed"; exit 1; fi
+	@if ( $(call CLOCK_REPORT,$(RESULTS)/4_cts.odb,$(BUILD)/faults/missing.spef) exit $$status ); then \
+		echo "clock-report-fault: a missing SPEF passed"; exit 1; fi
+	@echo "clock-report-fault: both faults failed the report"
+
+# worst slack of the stall path at SS and FF, from the final block
+STALL_MARGIN ?= 0
+STALL_SLACK = status=0; $(foreach corner,SS FF, \
+	CORNER=$(corner) LIBS="$(call corner_libs,$(corner))" PLATFORM_DIR=$(PLATFORM_DIR) ODB=$(RESULTS)/6_final.odb \
+	SPEF=$(1) SDC=$(REPO_DIR)/constraints/nbe_func.sdc STALL_MARGIN=$(STALL_MARGIN) \
+	$(LAYOUT_RUN) $(REPO_DIR)/scripts/stall_slack.tcl > $(LOGS)/stall_$(corner).log 2>&1 || status=$$?; \
+	grep "^stall \|^FAIL" $(LOGS)/stall_$(corner).log || tail -5 $(LOGS)/stall_$(corner).log;)
+
+stall-slack: $(RESULTS)/6_final.gds
+	@$(call STALL_SLACK,$(RESULTS)/6_final.spef) exit $$status
+
+stall-slack-fault: $(RESULTS)/6_final.gds
+	@if $(MAKE) --no-print-directory stall-slack STALL_MARGIN=1000; then \
+		echo "stall-slack-fault: a required slack of 1000 ps passed"; exit 1; fi
+	@if ( $(call STALL_SLACK,$(BUILD)/faults/missing.spef) exit $$status ); then \
+		echo "stall-slack-fault: a missing SPEF passed"; exit 1; fi
+	@echo "stall-slack-fault: both faults failed the check"
+
+# SLVT share of the final block's cells
+SLVT_LIMIT ?= 35
+
+slvt-share: $(RESULTS)/6_final.gds
+	python3 scripts/slvt_share.py $(RESULTS)/6_final.def --limit $(SLVT_LIMIT)
+
+slvt-share-fault: $(RESULTS)/6_final.gds
+	@if python3 scripts/slvt_share.py $(RESULTS)/6_final.def --limit 5; then \
+		echo "slvt-share-fault: a limit of 5% passed"; exit 1; fi
+	@if python3 scripts/slvt_share.py $(BUILD)/faults/missing.def; then \
+		echo "slvt-share-fault: a missing DEF passed"; exit 1; fi
+	@echo "slvt-share-fault: both faults failed the check"
+
+# the floorplan check on the routed and filled block, with its wiring layers and fill
+check-routed: $(RESULTS)/6_final.gds
+	$(CHECK_FLOORPLAN) --placed $(RESULTS)/6_final.def --chains $(RESULTS)/scan_chains.txt --routed
+
+check-routed-fault: $(RESULTS)/6_final.gds
+	mkdir -p $(BUILD)/faults/routed
+	python3 tests/faults/break_floorplan.py $(RESULTS)/6_final.def $(RESULTS)/scan_chains.txt $(BUILD)/faults/routed
+	python3 tests/faults/break_routed.py $(BUILD)/faults/routed/broken.def $(BUILD)/faults/routed/broken_routed.def
+	@if $(CHECK_FLOORPLAN) --placed $(BUILD)/faults/routed/broken_routed.def \
+		--chains $(BUILD)/faults/routed/broken_chains.txt --routed > $(BUILD)/faults/routed/check.log 2>&1; then \
+		cat $(BUILD)/faults/routed/check.log; echo "check-routed-fault: the broken layout passed"; exit 1; fi
+	@cat $(BUILD)/faults/routed/check.log
+	@for item in halo orientation grid pins chain_balance signal_layers fill; do \
+		grep -q "^FAIL $$item:" $(BUILD)/faults/routed/check.log || \
+		{ echo "check-routed-fault: no FAIL for $$item"; exit 1; }; done
+	@echo "check-routed-fault: every planted fault was caught"
+
+# Sign-off's static IR is fed where the top level's M8 straps cross the M7
+# straps; the points in signoff/nbe.toml are written from the final DEF.
+power-sources: $(RESULTS)/6_final.gds
+	python3 scripts/power_sources.py $(RESULTS)/6_final.def --toml signoff/nbe.toml
+
 # Checks of the placed block. Cells of a global placement still overlap the
 # halos until they are legalized, so the checks read the detailed placement.
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --config flow/config.mk --platform $(PLATFORM_DIR) \
@@ -146,5 +278,72 @@ picture: $(RESULTS)/3_5_place_dp.def
 	magick $(REPORTS)/placed_full.png -resize 800x $(REPORTS)/placed.png
 	test -s $(REPORTS)/placed.png
 
+picture-routed: $(RESULTS)/6_final.gds
+	@DEF=$(RESULTS)/6_final.def PNG=$(REPORTS)/routed_full.png PLATFORM_DIR=$(PLATFORM_DIR) \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit scripts/picture.tcl \
+		> $(LOGS)/picture_routed.log 2>&1 || { tail -20 $(LOGS)/picture_routed.log; exit 1; }
+	magick $(REPORTS)/routed_full.png -resize 640x -colors 128 $(REPORTS)/routed.png
+	test -s $(REPORTS)/routed.png
+
 clean-flow:
-	rm -rf $(FLOW_WORK) $(STAMPS)/floorplan $(STAMPS)/globalplace $(STAMPS)/resize $(STAMPS)/detailplace
+	rm -rf $(FLOW_WORK) $(STAMPS)/floorplan $(STAMPS)/globalplace $(STAMPS)/resize $(STAMPS)/detailplace \
+		$(STAMPS)/cts $(STAMPS)/groute $(STAMPS)/route $(STAMPS)/final
+
+# Equivalence with the RTL, the scan shift, and unknown values after reset.
+# The netlist checks read a netlist written from the database beside
+# CHECK_DEF, which is the detailed placement unless another is given.
+CHECK_DEF ?= $(RESULTS)/3_5_place_dp.def
+CHECK_CHAINS ?= $(dir $(CHECK_DEF))scan_chains.txt
+CHECK_SYNTH ?= $(SYNTH_DIR)
+CHECK_DIR ?= $(BUILD)/checks
+CHECK_THREADS ?= 4
+CHECK_NETLIST = $(CHECK_DIR)/$(notdir $(basename $(CHECK_DEF))).v
+EQUIV_WALL_S ?= 600
+EQUIV_ENV = RTL_FILES="$(RTL_FILES)" LIBS="$(SLOW_LIBS)" SYNTH_DIR=$(CHECK_SYNTH) THREADS=$(CHECK_THREADS) \
+	WALL_S=$(EQUIV_WALL_S)
+SCAN_ENV = GATE_SIM="$(GATE_SIM_RUN)" PLATFORM_DIR=$(PLATFORM_DIR)
+RESET_X_FILES = $(RTL_FILES) $(sort $(wildcard $(REPO_DIR)/rtl/models/*.sv)) \
+	$(sort $(wildcard $(REPO_DIR)/tb/cells/*.sv)) $(REPO_DIR)/tb/reset_x_tb.sv
+
+.PHONY: equiv equiv-fault scan-shift scan-shift-fault reset-x reset-x-fault
+
+$(CHECK_NETLIST): $(CHECK_DEF)
+	mkdir -p $(CHECK_DIR)
+	ODB=$(basename $(CHECK_DEF)).odb NETLIST=$@ $(LAYOUT_RUN) $(REPO_DIR)/flow/write_netlist.tcl \
+		> $(CHECK_DIR)/netlist.log 2>&1 || { tail -20 $(CHECK_DIR)/netlist.log; exit 1; }
+
+equiv: $(CHECK_NETLIST)
+	@$(EQUIV_ENV) $(EQUIV_SCRIPT) $< $(CHECK_DIR)/equiv equivalent
+
+# one AND gate in front of in_ready made an OR, which must be found
+equiv-fault: $(CHECK_NETLIST)
+	python3 tests/faults/break_netlist.py gate $< $(CHECK_DIR)/gate_fault.v
+	@$(EQUIV_ENV) $(EQUIV_SCRIPT) $(CHECK_DIR)/gate_fault.v $(CHECK_DIR)/equiv_fault different
+
+scan-shift: $(CHECK_NETLIST)
+	@$(SCAN_ENV) scripts/scan_shift.sh $< $(CHECK_CHAINS) $(CHECK_DIR)/scan_shift
+
+# scan_in[0] and scan_in[1] swapped: chains 0 and 1 must fail, the other six pass
+scan-shift-fault: $(CHECK_NETLIST)
+	python3 tests/faults/break_netlist.py scan $< $(CHECK_DIR)/scan_fault.v
+	@if $(SCAN_ENV) scripts/scan_shift.sh $(CHECK_DIR)/scan_fault.v $(CHECK_CHAINS) $(CHECK_DIR)/scan_fault \
+		> $(CHECK_DIR)/scan_fault.log 2>&1; then \
+		cat $(CHECK_DIR)/scan_fault.log; echo "scan-shift-fault: the swapped chains passed"; exit 1; fi
+	@cat $(CHECK_DIR)/scan_fault.log
+	@grep -q "^FAIL chain 0:" $(CHECK_DIR)/scan_fault.log && grep -q "^FAIL chain 1:" $(CHECK_DIR)/scan_fault.log \
+		&& [ $$(grep -c "^PASS chain" $(CHECK_DIR)/scan_fault.log) -eq 6 ] || \
+		{ echo "scan-shift-fault: the failures are not those of chains 0 and 1"; exit 1; }
+	@echo "scan-shift-fault: chains 0 and 1 failed, as planted"
+
+RESET_X = mkdir -p $(CHECK_DIR); \
+	timeout 300 $(RTL_SIM_RUN) reset_x_tb $(RESET_X_FILES) $(1) > $(CHECK_DIR)/reset_x$(2).log 2>&1; status=$$?; \
+	grep "^RESET X\|^cycle" $(CHECK_DIR)/reset_x$(2).log || tail -20 $(CHECK_DIR)/reset_x$(2).log; \
+	[ $$status -eq 0 ] && grep -q "^RESET X PASS" $(CHECK_DIR)/reset_x$(2).log
+
+reset-x:
+	@$(call RESET_X,,)
+
+# without a reset the control outputs stay unknown
+reset-x-fault:
+	@if $(call RESET_X,+reset_cycles=0,_fault); then echo "reset-x-fault: a run without reset passed"; exit 1; fi
+	@echo "reset-x-fault: the run without reset failed, as it must"
