@@ -48,3 +48,19 @@ export SCAN_CHAIN_FILE = $(RESULTS_DIR)/scan_chains.txt
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_RESIZE_TCL = $(FLOW_DIR)/repair_timing.tcl
+
+# clock tree: a trunk to the middle, then a tree with bounded skew
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_trunk.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/clock_finish.tcl
+# SLVT buffers keep the insertion delay under the specification's 350 ps at SS.
+export CTS_ARGS = -max_skew 40 -buf_list "BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL \
+	BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL"
+export SKIP_CTS_REPAIR_TIMING = 1
+export NBE_SDC = $(REPO_DIR)/constraints/nbe_func.sdc
+export HOLD_SLACK_MARGIN = 10
+
+# routing, clock nets on M5 to M7
+export MIN_CLK_ROUTING_LAYER = M5
+
+# finishing
+export GDS_ALLOW_EMPTY = fake.*

@@ -76,7 +76,8 @@ def statements(lines):
 
 
 def read_def(path):
-    design = {"components": {}, "pins": {}, "nets": {}, "special_layers": set(), "special_pins": []}
+    design = {"components": {}, "pins": {}, "nets": {}, "special_layers": set(), "special_pins": [],
+              "net_layers": set(), "rows": []}
     section = None
     body = []
     try:
@@ -92,6 +93,8 @@ def read_def(path):
             if section is None:
                 if words[0] == "UNITS":
                     design["dbu"] = int(words[3])
+                elif words[0] == "ROW":
+                    design["rows"].append((int(words[3]), int(words[4]), int(words[7]), int(words[11])))
                 elif words[0] == "DIEAREA":
                     numbers = [int(value) for value in re.findall(r"-?\d+", line)]
                     design["die"] = numbers[:4]
@@ -151,6 +154,7 @@ def parse_section(design, section, lines):
                 raise Unreadable(f"unparsed net: {statement[:80]}")
             pairs = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", match.group(2).split("+")[0])
             design["nets"][match.group(1)] = pairs
+            design["net_layers"].update(re.findall(r"(?:ROUTED|NEW|FIXED|COVER)\s+(M\d+|Pad)\b", match.group(2)))
         elif section == "SPECIALNETS":
             for layer in re.findall(r"(?:ROUTED|NEW|FIXED|SHIELD)\s+(M\d|Pad)\b", statement):
                 design["special_layers"].add(layer)
@@ -350,6 +354,35 @@ def check_layers(report, design, settings):
                 f"{' '.join(supply_layers) or 'none'} (nothing on M8 or M9, pins on M7)")
 
 
+def check_routed(report, design, sizes, core):
+    layers = sorted(design["net_layers"])
+    above = [layer for layer in layers if layer not in SIGNAL_LAYERS]
+    report.item("signal_layers", layers and not above,
+                f"signal and clock wires on {' '.join(layers) or 'no layer'} (allowed M1 to M7)"
+                if layers else "no routed signal wire in the DEF")
+
+    dbu = design["dbu"]
+    row_area = sum(count * step for _, _, count, step in design["rows"]) * round(0.27 * dbu)
+    cell_area = 0
+    fill_area = 0
+    macro_area = 0
+    for component in design["components"].values():
+        cell = sizes[component["master"]]
+        if cell["class"] == "BLOCK":
+            macro_area += round(cell["size"][0] * dbu) * round(cell["size"][1] * dbu)
+            continue
+        area = round(cell["size"][0] * dbu) * round(cell["size"][1] * dbu)
+        cell_area += area
+        if PHYSICAL_ONLY.match(component["master"]) and not component["master"].startswith("TAPCELL"):
+            fill_area += area
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    report.item("fill", design["rows"] and cell_area == row_area,
+                f"{len(design['rows'])} rows of {row_area / dbu / dbu:.1f} um2 hold {cell_area / dbu / dbu:.1f} um2 "
+                f"of cells, {fill_area / dbu / dbu:.1f} um2 of it fill and decap; logic, taps and macros take "
+                f"{100 * (cell_area - fill_area + macro_area) / core_area:.1f}% of the core"
+                if design["rows"] else "no rows in the DEF")
+
+
 def check_chains(report, design, settings, chains, order):
     wanted = int(settings["SCAN_CHAINS"])
     flops = {name for name, component in design["components"].items() if SCAN_FLOP.match(component["master"])}
@@ -412,6 +445,7 @@ def main():
     parser.add_argument("--floorplan", required=True, help="DEF after the power grid")
     parser.add_argument("--placed", required=True, help="DEF after global or detailed placement")
     parser.add_argument("--chains", required=True, help="chain file written at stitching")
+    parser.add_argument("--routed", action="store_true", help="the placed DEF is routed and filled")
     arguments = parser.parse_args()
 
     report = Report()
@@ -435,6 +469,8 @@ def main():
         check_pins(report, placed, boxes)
         check_layers(report, placed, settings)
         check_chains(report, placed, settings, chains, order)
+        if arguments.routed:
+            check_routed(report, placed, sizes, core)
     except (Unreadable, KeyError, ValueError, IndexError, TypeError) as error:
         print(f"FAIL unreadable: {error}")
         return 2
