@@ -39,7 +39,52 @@ SRAMs' typical-only views are estimates.
      - not routed
      - 9,079
      - ``01_trial_placement.rst``
+   * - 03
+     - work tree on ddf3c65
+     - clock tree
+     - +18.2
+     - 0
+     - +10.0, 9,467 hold buffers
+     - not routed
+     - not routed
+     - not recorded
+     - ``02_clock_tree.rst``
+   * - 04
+     - work tree on ddf3c65
+     - clock tree
+     - not recorded
+     - not recorded
+     - 4,767 hold buffers
+     - not routed
+     - not routed
+     - not recorded
+     - ``02_clock_tree.rst``
+   * - 05
+     - work tree on ddf3c65
+     - clock tree
+     - +18.9
+     - 0
+     - +10.0, 2,803 hold buffers
+     - not routed
+     - not routed
+     - 9,173
+     - ``02_clock_tree.rst``
+   * - 06
+     - work tree on ddf3c65
+     - GDS and whole sign-off
+     - +24.6
+     - 0
+     - +9.3 (FF)
+     - 0
+     - 0
+     - 9,591
+     - ``03_first_gds.rst``
+
+Runs 03 to 05 are estimated after the tree, with propagated clocks at SS and
+FF together. Run 06 is sign-off's reading with extracted parasitics.
 
 ``nbe_placed.png`` shows run 02: the coordinate SRAMs in the north corners,
 the pair FIFO between the inbound pins, and the tables and accumulator banks
 along the south edge.
+
+``nbe_routed.png`` shows run 06, routed and filled.
