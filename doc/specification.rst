@@ -574,6 +574,18 @@ force queue and the constants, and starts the post-reset clear. The
 coordinate and table SRAMs are not cleared: the host reloads them after a
 reset.
 
+Clock tree
+----------
+
+The clock enters on the west edge. Two buffers form a trunk from the pin to
+the middle of the core, and a tree bounded at 40 ps of skew spreads from
+there to the 10,933 flops and the ten SRAM clock pins, with its wires on M5
+to M7. Each SRAM clock pin has a buffer of its own beside it, which the tree
+balances like a flop, so the SRAMs are clocked within the spread of the
+registers. The targets are at most 350 ps of insertion delay and 80 ps of
+skew at every corner, SRAM clock pins included. The held units' clocks pass
+through their ICG cells, whose enables come straight from the stall copies.
+
 Scan
 ----
 
@@ -681,6 +693,10 @@ because dx, dy and dz travel through nine stages for the component products.
 
 Floorplan
 ---------
+
+The RTL is frozen at commit 341832c. The outline below is the one that the
+frozen design gives, and a later RTL change needs a reason from a report, a
+review or a failing test.
 
 The outline is a rectangle near 1.4:1, long edge east-west, sized at the
 floorplan for 54% utilisation of cells and macros over the core. Flops count
