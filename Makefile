@@ -347,3 +347,4 @@ reset-x:
 reset-x-fault:
 	@if $(call RESET_X,+reset_cycles=0,_fault); then echo "reset-x-fault: a run without reset passed"; exit 1; fi
 	@echo "reset-x-fault: the run without reset failed, as it must"
+include flow/handoff.mk
