@@ -79,12 +79,22 @@ SRAMs' typical-only views are estimates.
      - 0
      - 9,591
      - ``03_first_gds.rst``
+   * - 07
+     - work tree on b34b22e
+     - GDS and whole sign-off
+     - +24.1
+     - 0
+     - +9.9 (FF)
+     - 0
+     - 0
+     - 9,635
+     - ``04_ir.rst``
 
 Runs 03 to 05 are estimated after the tree, with propagated clocks at SS and
-FF together. Run 06 is sign-off's reading with extracted parasitics.
+FF together. Runs 06 and 07 are sign-off's readings with extracted parasitics.
 
 ``nbe_placed.png`` shows run 02: the coordinate SRAMs in the north corners,
 the pair FIFO between the inbound pins, and the tables and accumulator banks
 along the south edge.
 
-``nbe_routed.png`` shows run 06, routed and filled.
+``nbe_routed.png`` shows run 07, routed and filled.

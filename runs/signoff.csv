@@ -1,0 +1,15 @@
+name,figure,value
+nbe,bench_cycles,11920
+nbe,bench_sustained_pct,99.69
+nbe,cell_area_um2,9634.87
+nbe,core_area_um2,42496.4
+nbe,die_area_um2,44320.2
+nbe,excepted_endpoints,0
+nbe,exceptions,2
+nbe,hold_slack_ns,0.009854
+nbe,period_ns,1
+nbe,power_mw,81.646
+nbe,setup_slack_ns,0.024148
+nbe,synth_cells,50868
+nbe,timed_endpoints,47368
+nbe,wire_length_um,530707
