@@ -1,4 +1,4 @@
-THREADS ?= 6
+THREADS ?= 8
 SYNTH_EFFORT ?= medium
 REPO_DIR := $(CURDIR)
 
