@@ -8,10 +8,10 @@ taps aside) and nine SRAMs, on a die of 247.212 x 179.280 um, clocked at 1.0
 GHz by ``clk``. Signals are routed on M2 to M7, and the supplies leave the
 block as M7 straps. M8 and M9 are left to the top level. The figures in this
 document come from run 06, the first routed block, unless another run is
-named.
+named. Run 07 changed only the supply grid.
 
-The block is not signed off. The open items are listed in the run record "Run
-06: first routed block, GDS and whole sign-off".
+The whole sign-off of run 07 passed (run record "Run 07: supply grid for the
+pair FIFO").
 
 Hand-off views
 --------------
@@ -151,24 +151,25 @@ banks ``u_jacc1`` and ``u_jacc2``.
 Power
 -----
 
-VDD and VSS leave the block as M7 straps. In run 06 they run north to south
-from y = 2.151 to 177.129 um. Each strap is 0.544 um wide, and each net has 23
-straps at a pitch of 10.8 um. The VDD straps are centred at x = 5.248 + 10.8k
-um and the VSS straps at x = 4.160 + 10.8k um (k = 0 to 22), so each VSS strap
+VDD and VSS leave the block as M7 straps running north to south from
+y = 2.151 to 177.129 um. Each strap is 0.544 um wide, and each net has 45
+straps at a pitch of 5.4 um. The VDD straps are centred at x = 5.248 + 5.4k
+um and the VSS straps at x = 4.160 + 5.4k um (k = 0 to 44), so each VSS strap
 lies 0.544 um west of a VDD strap. Below M7 the block's own grid has rails on
-M1 and M2 and straps on M5 and M6, and the SRAMs have M5 straps of their own.
+M1 and M2 and straps on M5 and M6 at a 2.7 um pitch. The RAMs have M5 straps
+of their own at 2.7 um and the pair FIFO at 1.35 um.
 
 The top's M8 straps are expected to run east to west across the block, one for
 each supply every 21.6 um, with VSS half a pitch above VDD. The VDD straps are
 expected at y = 5.4 + 21.6k um and the VSS straps at y = 16.2 + 21.6k um (k = 0
-to 7). They meet each net's M7 straps of run 06 at 184 points, which are the
-source points of sign-off's static IR analysis of the block.
+to 7). They meet each net's M7 straps at 360 points, which are the source
+points of sign-off's static IR analysis of the block.
 
 The specification allows 3% of static IR drop per rail. The block keeps 1% of
-that from its M7 pins, and the top's M8 and M9 grid keeps 2%. Run 06 read
-1.41% on VDD and 1.22% on VSS at the workload's 81.5 mW at TT, over the
-block's share around the pair FIFO. This is open. The figures rest on the
-SRAMs' typical-only power and are estimates.
+that from its M7 pins, and the top's M8 and M9 grid keeps 2%. Run 07 read
+0.60% on VDD (4.21 mV) and 0.46% on VSS (3.21 mV) at the workload's power of
+about 82 mW at TT. The figures rest on the SRAMs' typical-only power and are
+estimates.
 
 Clock
 -----

@@ -733,6 +733,25 @@ halo. Every macro has a 2 um placement halo, lies on the manufacturing grid,
 flush with the core edge, in R0 or MY only. Clock, reset and scan pins are on
 the west edge below ``u_coord0``.
 
+Power grid and layers
+---------------------
+
+Signals are routed on M2 to M7. M1 carries the cells' pins and rails, and M8
+and M9 are left to the top-level grid. The grid has M1 and M2 followpin rails,
+M5 and M6 straps every 2.7 um, and M7 straps every 5.4 um (0.544 um wide)
+that are the block's supply pins. M5 straps cross each RAM at 2.7 um and the
+pair FIFO at 1.35 um to reach their M4 rails. The FIFO draws about ten times
+a RAM's power per area, so it has the denser straps. The vias between M6 and
+M7 use a cut pitch of 0.34 by 0.08 um, which the kit's via spacing needs.
+
+The statement of work allows 3% of static IR drop per rail, and the drops of
+the levels add. The block keeps 1% from its M7 pins, and 2% is left to the
+top's M8 and M9 grid and bumps. The block's analysis feeds each supply where
+the top's M8 straps are expected to cross its M7 straps: one M8 strap per net
+every 21.6 um, VSS half a pitch above VDD, which gives 360 feed points per
+net. The SRAMs count at their specified power of one access every cycle, and
+the logic at the activity of the workload run.
+
 Sustained rate
 --------------
 
