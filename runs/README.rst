@@ -28,7 +28,7 @@ SRAMs' typical-only views are estimates.
      - not routed
      - not routed
      - 8,935
-     - ``01_trial_placement.rst``
+     - "Run 01: first placement of the full engine"
    * - 02
      - 341832c
      - detailed placement
@@ -38,7 +38,7 @@ SRAMs' typical-only views are estimates.
      - not routed
      - not routed
      - 9,079
-     - ``01_trial_placement.rst``
+     - "Run 01: first placement of the full engine"
    * - 03
      - work tree on ddf3c65
      - clock tree
@@ -48,7 +48,7 @@ SRAMs' typical-only views are estimates.
      - not routed
      - not routed
      - not recorded
-     - ``02_clock_tree.rst``
+     - "Runs 03 to 05: clock tree and hold repair"
    * - 04
      - work tree on ddf3c65
      - clock tree
@@ -58,7 +58,7 @@ SRAMs' typical-only views are estimates.
      - not routed
      - not routed
      - not recorded
-     - ``02_clock_tree.rst``
+     - "Runs 03 to 05: clock tree and hold repair"
    * - 05
      - work tree on ddf3c65
      - clock tree
@@ -68,7 +68,7 @@ SRAMs' typical-only views are estimates.
      - not routed
      - not routed
      - 9,173
-     - ``02_clock_tree.rst``
+     - "Runs 03 to 05: clock tree and hold repair"
    * - 06
      - work tree on ddf3c65
      - GDS and whole sign-off
@@ -78,7 +78,7 @@ SRAMs' typical-only views are estimates.
      - 0
      - 0
      - 9,591
-     - ``03_first_gds.rst``
+     - "Run 06: first routed block, GDS and whole sign-off"
    * - 07
      - work tree on b34b22e
      - GDS and whole sign-off
@@ -88,7 +88,7 @@ SRAMs' typical-only views are estimates.
      - 0
      - 0
      - 9,635
-     - ``04_ir.rst``
+     - "Run 07: supply grid for the pair FIFO"
 
 Runs 03 to 05 are estimated after the tree, with propagated clocks at SS and
 FF together. Runs 06 and 07 are sign-off's readings with extracted parasitics.
