@@ -133,7 +133,7 @@ Table word (128 bits)
 ~~~~~~~~~~~~~~~~~~~~~
 
 Each of the 256 segments over r squared holds a value and a slope for each of
-three functions. Bits ``[127:120]`` are unused and read back as written.
+three functions. Bits ``[127:120]`` are unused.
 
 .. list-table::
    :header-rows: 1
@@ -590,10 +590,17 @@ Scan
 ----
 
 Scan is full: eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]`` with
-``scan_en``, stitched by location after the first global placement. ASAP7's
-SDFH cells have only QN, so each chain inverts. Clock gates are ICG cells
+``scan_en``. ASAP7's SDFH cells have only QN, so each flop inverts the bit it
+shifts. Clock gates are ICG cells
 behind ``nbe_clock_gate`` with the test enable on ``scan_en``. The SRAMs are
 not on the chains. Before stitching, ``scan_out`` is driven low.
+
+The flops are replaced by their scan twins right after the floorplan, and
+the chains are stitched by location after the first global placement. The
+10,933 flops form eight chains of 1,366 or 1,367 flops. A chain inverts when
+it holds an odd number of flops, which is the case for chains 1, 3, 4, 6 and
+7. The clock gates' test enables are all on ``scan_en``, so every flop
+shifts.
 
 Ports and budgets
 -----------------
