@@ -142,3 +142,35 @@ and covered by the testbench run or flow run named in the last column.
        block's registers at each corner, which stands for the neighbours'
        equal insertion delay. The integration notes state the figures.
      - sign-off timing (port budgets), constraints of both modes
+
+Changes since the review
+------------------------
+
+The design departs from the reviewed plan in the points below. They have not
+been through a review of their own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+     - covered by
+   * - The force port has a four-entry output queue whose head is the output
+       register, where the plan had a two-entry skid.
+     - The drain reader learns of taken words one cycle late, so the credit
+       loop spans four cycles, and two entries would halve the drain rate.
+     - bench run ``test=drain`` and the drain timing of ``test=workload``
+   * - The lane has eleven register stages, and the parameter products are
+       finished in stage 2.
+     - Stage 2 had the time, and 64 flops were saved.
+     - placed and signed-off timing at SS (runs table)
+   * - Each lane keeps a copy of the constants, one cycle behind the
+       parser's registers.
+     - The first placement missed by 92 ps on the wire from the parser to
+       stage 8. The constants change only behind a barrier.
+     - bench run ``test=edges`` (constants changed between lists); run 02
+   * - The held units gate their clocks with the registered stall through
+       their own ICG cells.
+     - The stall then reaches a few clock-gate enables and the SRAM re-read
+       multiplexers instead of thousands of register enables.
+     - stall-path slack report at SS and FF
