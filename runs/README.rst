@@ -89,6 +89,16 @@ SRAMs' typical-only views are estimates.
      - 0
      - 9,635
      - "Run 07: supply grid for the pair FIFO"
+   * - 08
+     - 2151556
+     - make signoff, clean checkout
+     - +24.1
+     - 0
+     - +9.9 (FF)
+     - 0
+     - 0
+     - 9,635
+     - "Run 08: make signoff from a clean checkout"
 
 Runs 03 to 05 are estimated after the tree, with propagated clocks at SS and
 FF together. Runs 06 and 07 are sign-off's readings with extracted parasitics.
