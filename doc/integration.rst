@@ -188,18 +188,18 @@ clock pins included.
      - insertion delay, min / mean / max (ps)
      - skew (ps)
    * - SS
-     - 199.2 / 211.8 / 222.4
-     - 23.1
+     - 198.2 / 210.3 / 222.8
+     - 24.6
    * - TT
-     - 154.6 / 164.3 / 172.5
-     - 17.9
+     - 153.5 / 162.8 / 175.3
+     - 21.8
    * - FF
-     - 128.9 / 138.8 / 148.0
-     - 19.1
+     - 128.4 / 137.4 / 150.1
+     - 21.6
 
-These are run 06's figures from ``make clock-report``, with extracted
+These are run 08's figures from ``make clock-report``, with extracted
 parasitics, without the OCV derates, from a ``BUFx4`` driving ``clk`` to every
-flop and SRAM clock pin. Sign-off read 209.7 ps of clock arrival and 20.2 ps
+flop and SRAM clock pin. Sign-off read 206.4 ps of clock arrival and 23.6 ps
 of skew at SS in the same run. The estimate after the tree, before routing,
 was 211 to 229 ps at SS with 17.9 ps of skew (run 05, recorded in "Runs 03 to
 05: clock tree and hold repair").
@@ -211,8 +211,8 @@ FF (views of run 06).
 
 Port budgets count from the clock's mean arrival at the block's registers, not
 from the clock port. The block's constraints therefore stand for a virtual
-clock whose latency equals that mean arrival at each corner (211.8, 164.3 and
-138.8 ps at SS, TT and FF in run 06). The integrator must balance the
+clock whose latency equals that mean arrival at each corner (210.3, 162.8 and
+137.4 ps at SS, TT and FF in run 08). The integrator must balance the
 insertion delay of the neighbouring engines and routers to this block's mean
 arrival at each corner, or the budgets below no longer hold.
 
