@@ -655,11 +655,12 @@ its budget. Inputs are driven by a ``BUFx4`` cell and outputs carry 5 fF.
 Size
 ----
 
-The block is built at two lanes, the planned count, which also comes nearest
-the 50,000 placed cells of the statement of work, since one lane would take
-about 16,800 cells away. The first synthesis at SS (commit 341832c) counted 50,868 cells and
-10,933 flops, and placement 56,912 cells with port and repair buffers (runs
-table, run 02).
+The first synthesis at SS (commit 341832c) counted 50,868 cells and 10,933
+flops, and placement 56,912 cells with port and repair buffers (runs table,
+run 02). A lane is about 16,800 placed cells, so one lane would place about
+40,100, and two lanes, the planned count, come nearest the 50,000 placed
+cells of the statement of work. Hold repair after the tree adds about 4,900
+buffers, most of them at SRAM inputs, and the routed block has 62,629 cells.
 
 .. list-table::
    :header-rows: 1
