@@ -69,3 +69,9 @@ macro_mw.fakeregfile_128x64 = 1.5
 [[goal]]
 figure = "bench_sustained_pct"
 min = 85
+
+# outline frozen with the RTL: die 247.212 x 179.280 um, sized for 54% starting
+# utilization at 1.4:1
+[[goal]]
+figure = "die_area_um2"
+max = 44321
