@@ -32,7 +32,7 @@ SAVE_DEF = for stage in $(1); do \
 	> $(LOGS)/$$stage.def.log 2>&1 || { tail -20 $(LOGS)/$$stage.def.log; exit 1; }; done
 
 .PHONY: all synth floorplan place globalplace resize detailplace cts groute route final gds clock-report \
-	clock-report-cts clock-report-fault stall-slack stall-slack-fault slvt-share slvt-share-fault check-routed \
+	clock-report-cts clock-report-fault slvt-share slvt-share-fault check-routed \
 	check-routed-fault power-sources flow-ci \
 	check-floorplan check-floorplan-fault place-report picture picture-routed clean-flow FORCE
 all: place
@@ -182,24 +182,6 @@ clock-report-fault: $(RESULTS)/4_cts.def
 		echo "clock-report-fault: a missing SPEF passed"; exit 1; fi
 	@echo "clock-report-fault: both faults failed the report"
 
-# worst slack of the stall path at SS and FF, from the final block
-STALL_MARGIN ?= 0
-STALL_SLACK = status=0; $(foreach corner,SS FF, \
-	CORNER=$(corner) LIBS="$(call corner_libs,$(corner))" PLATFORM_DIR=$(PLATFORM_DIR) ODB=$(RESULTS)/6_final.odb \
-	SPEF=$(1) SDC=$(REPO_DIR)/constraints/nbe_func.sdc STALL_MARGIN=$(STALL_MARGIN) \
-	$(LAYOUT_RUN) $(REPO_DIR)/scripts/stall_slack.tcl > $(LOGS)/stall_$(corner).log 2>&1 || status=$$?; \
-	grep "^stall \|^FAIL" $(LOGS)/stall_$(corner).log || tail -5 $(LOGS)/stall_$(corner).log;)
-
-stall-slack: $(RESULTS)/6_final.gds
-	@$(call STALL_SLACK,$(RESULTS)/6_final.spef) exit $$status
-
-stall-slack-fault: $(RESULTS)/6_final.gds
-	@if $(MAKE) --no-print-directory stall-slack STALL_MARGIN=1000; then \
-		echo "stall-slack-fault: a required slack of 1000 ps passed"; exit 1; fi
-	@if ( $(call STALL_SLACK,$(BUILD)/faults/missing.spef) exit $$status ); then \
-		echo "stall-slack-fault: a missing SPEF passed"; exit 1; fi
-	@echo "stall-slack-fault: both faults failed the check"
-
 # SLVT share of the final block's cells
 SLVT_LIMIT ?= 35
 
@@ -348,3 +330,6 @@ reset-x-fault:
 	@if $(call RESET_X,+reset_cycles=0,_fault); then echo "reset-x-fault: a run without reset passed"; exit 1; fi
 	@echo "reset-x-fault: the run without reset failed, as it must"
 include flow/handoff.mk
+include scripts/stall.mk
+include scripts/reports.mk
+include flow/signoff.mk

@@ -6,7 +6,7 @@ HANDOFF_FILES = nbe.gds nbe.lef nbe.v nbe_func.sdc nbe_shift.sdc \
 TECH_LEF = $(firstword $(wildcard $(PLATFORM_DIR)/lef/asap7_tech_*.lef))
 RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 
-.PHONY: handoff handoff-views signoff
+.PHONY: handoff handoff-views
 
 handoff: $(RESULTS)/6_final.gds
 	@$(MAKE) --no-print-directory handoff-views
@@ -46,50 +46,3 @@ handoff-views:
 		> $(HANDOFF_WORK)/check_views.log 2>&1 || { tail -20 $(HANDOFF_WORK)/check_views.log; exit 1; }
 	@grep "^views:" $(HANDOFF_WORK)/check_views.log
 	@ls -l $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
-
-# The whole level from a clean checkout: GDS, hand-off views, the sign-off
-# command and the project's own checks on the final layout. Every item runs,
-# whatever failed before it. An OPEN verdict counts as passed, but is shown
-# as such.
-SIGNOFF_OUT ?= $(BUILD)/signoff/nbe
-SIGNOFF_LOGS ?= $(BUILD)/signoff-logs
-SIGNOFF_CHECKS = clock-report stall-slack slvt-share check-routed equiv scan-shift reset-x bench bench-four-state
-
-signoff: $(RESULTS)/6_final.gds
-	@mkdir -p $(SIGNOFF_LOGS)
-	@passed=0; failed=0; \
-	for item in handoff command $(SIGNOFF_CHECKS); do \
-		log=$(SIGNOFF_LOGS)/$$item.log; \
-		case $$item in \
-		handoff) $(MAKE) --no-print-directory handoff-views ;; \
-		command) signoff run signoff/nbe.toml --out $(SIGNOFF_OUT) ;; \
-		equiv|scan-shift) $(MAKE) --no-print-directory $$item CHECK_DEF=$(RESULTS)/6_final.def ;; \
-		*) $(MAKE) --no-print-directory $$item ;; \
-		esac > $$log 2>&1; \
-		status=$$?; \
-		verdict=PASS; \
-		if [ $$item = command ]; then \
-			last=$$(grep '^SIGNOFF ' $$log | tail -1); \
-			case "$$status $$last" in \
-			"0 SIGNOFF PASS"*) ;; \
-			"0 SIGNOFF OPEN"*) verdict=OPEN ;; \
-			*) verdict=FAIL ;; \
-			esac; \
-		elif [ $$status -ne 0 ]; then \
-			verdict=FAIL; \
-		fi; \
-		if [ $$verdict = FAIL ]; then \
-			failed=$$((failed + 1)); \
-			echo "FAIL  $$item  (exit $$status, log in $$log)"; \
-		else \
-			passed=$$((passed + 1)); \
-			echo "$$verdict  $$item"; \
-		fi; \
-		if [ $$item = command ]; then \
-			grep '^SIGNOFF ' $$log | tail -1 | grep . || echo "no verdict"; \
-		elif [ $$verdict = FAIL ]; then \
-			tail -5 $$log; \
-		fi | sed 's/^/      /'; \
-	done; \
-	echo "signoff: $$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]

@@ -1,0 +1,1 @@
+# timing reports of the final block
