@@ -31,10 +31,6 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   set parasitics "placement estimate"
 }
 
-# Insertion delay and skew are read without the OCV derates, which the
-# slack checks already carry.
-unset_timing_derate
-
 # sinks: every flop clock pin and every SRAM clock pin
 set block [ord::get_db_block]
 set sinks {}
@@ -59,40 +55,61 @@ if {!$flops || !$srams} {
   unreadable "found $flops flop and $srams SRAM clock pins"
 }
 
-set arrivals {}
+proc arrivals {property} {
+  set found {}
+  foreach name $::sinks {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+      unreadable "no timing pin $name"
+    }
+    set arrival [get_property $pin $property]
+    if {![string is double -strict $arrival] || $arrival < -1e9 || $arrival > 1e9} {
+      unreadable "$name has no clock arrival"
+    }
+    lappend found [list $arrival $name]
+  }
+  lsort -real -index 0 $found
+}
+
+# min, mean and max of the arrivals, then the range at the SRAM clock pins
+proc spread {arrivals} {
+  set total 0.0
+  set sram {}
+  foreach entry $arrivals {
+    set total [expr {$total + [lindex $entry 0]}]
+    if {[string match *u_macro/* [lindex $entry 1]]} {
+      lappend sram [lindex $entry 0]
+    }
+  }
+  list [lindex $arrivals 0 0] [expr {$total / [llength $arrivals]}] [lindex $arrivals end 0] \
+    [tcl::mathfunc::min {*}$sram] [tcl::mathfunc::max {*}$sram]
+}
+
+# The limits are read with the SDC's derates in place: insertion is the late
+# arrival, and skew is the latest late arrival less the earliest early one.
+# No common-path credit is taken, so the skew also holds the derate of the
+# shared trunk.
+set late [arrivals arrival_max_rise]
+set early [arrivals arrival_min_rise]
+lassign [spread $late] earliest mean latest sram_first sram_last
+lassign [spread $early] early_first early_mean early_last
+set skew [expr {$latest - $early_first}]
+set earliest_pin [lindex $early 0 1]
+set latest_pin [lindex $late end 1]
+
 set worst_slew 0.0
 foreach name $sinks {
-  set pin [get_pins -quiet $name]
-  if {![llength $pin]} {
-    unreadable "no timing pin $name"
-  }
-  set arrival [get_property $pin arrival_max_rise]
-  if {![string is double -strict $arrival] || $arrival < -1e9 || $arrival > 1e9} {
-    unreadable "$name has no clock arrival"
-  }
-  lappend arrivals [list $arrival $name]
-  set slew [get_property $pin slew_max_rise]
+  set slew [get_property [get_pins $name] slew_max_rise]
   if {$slew > $worst_slew} {
     set worst_slew $slew
     set worst_slew_pin $name
   }
 }
-set arrivals [lsort -real -index 0 $arrivals]
-lassign [lindex $arrivals 0] earliest earliest_pin
-lassign [lindex $arrivals end] latest latest_pin
-set total 0.0
-foreach entry $arrivals {
-  set total [expr {$total + [lindex $entry 0]}]
-}
-set mean [expr {$total / [llength $arrivals]}]
-set skew [expr {$latest - $earliest}]
 
-set sram_arrivals {}
-foreach entry $arrivals {
-  if {[string match *u_macro/* [lindex $entry 1]]} {
-    lappend sram_arrivals [lindex $entry 0]
-  }
-}
+# unset_timing_derate takes off every derate of the SDC, the SRAMs' own too
+unset_timing_derate
+set plain [arrivals arrival_max_rise]
+lassign [spread $plain] plain_first plain_mean plain_last plain_sram_first plain_sram_last
 
 set failed 0
 proc verdict {passed} {
@@ -101,13 +118,17 @@ proc verdict {passed} {
   }
   return [expr {$passed ? "PASS" : "FAIL"}]
 }
-puts [format "clock %s: %d sinks (%d flops, %d SRAM clock pins), %s" $corner [llength $arrivals] $flops $srams $parasitics]
-puts [format "clock %s: insertion min %.1f mean %.1f max %.1f ps, limit %.0f ps: %s" $corner \
+puts [format "clock %s: %d sinks (%d flops, %d SRAM clock pins), %s" $corner [llength $late] $flops $srams $parasitics]
+puts [format "clock %s: insertion min %.1f mean %.1f max %.1f ps with the late derate, limit %.0f ps: %s" $corner \
   $earliest $mean $latest $insertion_limit [verdict [expr {$latest <= $insertion_limit}]]]
-puts [format "clock %s: skew %.1f ps, limit %.0f ps: %s" $corner $skew $skew_limit \
+puts [format "clock %s: skew %.1f ps from the earliest early to the latest late arrival (%.1f ps among late\
+  arrivals), limit %.0f ps: %s" $corner $skew [expr {$latest - $earliest}] $skew_limit \
   [verdict [expr {$skew <= $skew_limit}]]]
-puts [format "clock %s: SRAM clock pins %.1f to %.1f ps" $corner \
-  [tcl::mathfunc::min {*}$sram_arrivals] [tcl::mathfunc::max {*}$sram_arrivals]]
+puts [format "clock %s: SRAM clock pins %.1f to %.1f ps with the late derate" $corner $sram_first $sram_last]
 puts [format "clock %s: earliest %s, latest %s, largest slew %.1f ps at %s" $corner \
   $earliest_pin $latest_pin $worst_slew $worst_slew_pin]
+puts [format "clock %s: insertion min %.1f mean %.1f max %.1f ps with the early derate" $corner \
+  $early_first $early_mean $early_last]
+puts [format "clock %s: without derates, insertion min %.1f mean %.1f max %.1f ps, skew %.1f ps, SRAM clock pins %.1f to %.1f ps" \
+  $corner $plain_first $plain_mean $plain_last [expr {$plain_last - $plain_first}] $plain_sram_first $plain_sram_last]
 exit [expr {$failed ? 1 : 0}]
