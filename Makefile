@@ -142,14 +142,17 @@ $(RESULTS)/5_route.def: $(STAMPS)/route
 
 route: $(RESULTS)/5_route.def
 
-# final database, DEF and the GDS merged by KLayout
-$(STAMPS)/final: $(RESULTS)/5_route.def FORCE
-	@scripts/stamp.sh $@ $(THREADS) -- $(RESULTS)/5_route.def flow/config.mk
+# Final database, DEF and the GDS merged by KLayout, from the ECO's database.
+# The platform sets no metal fill, so the flow's fill step would only copy the
+# routed block: the ECO's database is copied in its place.
+$(STAMPS)/final: $(RESULTS)/5_4_eco.def FORCE
+	@scripts/stamp.sh $@ $(THREADS) -- $(RESULTS)/5_4_eco.def flow/config.mk
 
 $(RESULTS)/6_final.gds: $(STAMPS)/final
 	rm -f $(RESULTS)/6_* $(LOGS)/6_* $(REPORTS)/6_*
-	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report > $(LOGS)/final.log 2>&1 || \
-		{ tail -30 $(LOGS)/final.log; exit 1; }
+	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/6_1_fill.odb
+	cp $(RESULTS)/5_route.sdc $(RESULTS)/6_1_fill.sdc
+	$(ORFS) do-6_final.sdc do-6_report > $(LOGS)/final.log 2>&1 || { tail -30 $(LOGS)/final.log; exit 1; }
 	test -s $(RESULTS)/6_final.def
 	$(ORFS) do-gds > $(LOGS)/gds.log 2>&1 || { tail -30 $(LOGS)/gds.log; exit 1; }
 	test -s $@
@@ -269,7 +272,7 @@ picture-routed: $(RESULTS)/6_final.gds
 
 clean-flow:
 	rm -rf $(FLOW_WORK) $(STAMPS)/floorplan $(STAMPS)/globalplace $(STAMPS)/resize $(STAMPS)/detailplace \
-		$(STAMPS)/cts $(STAMPS)/groute $(STAMPS)/route $(STAMPS)/final
+		$(STAMPS)/cts $(STAMPS)/groute $(STAMPS)/route $(STAMPS)/eco $(STAMPS)/final
 
 # Equivalence with the RTL, the scan shift, and unknown values after reset.
 # The netlist checks read a netlist written from the database beside
@@ -329,7 +332,9 @@ reset-x:
 reset-x-fault:
 	@if $(call RESET_X,+reset_cycles=0,_fault); then echo "reset-x-fault: a run without reset passed"; exit 1; fi
 	@echo "reset-x-fault: the run without reset failed, as it must"
+include flow/eco.mk
 include flow/handoff.mk
 include scripts/stall.mk
 include scripts/reports.mk
+include scripts/margin.mk
 include flow/signoff.mk

@@ -1,0 +1,1 @@
+# SRAM timing margin of the final block
