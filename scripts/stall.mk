@@ -1,19 +1,29 @@
 .PHONY: stall-slack stall-slack-fault
 
-# worst slack of the stall path at SS and FF, from the final block
+# Worst slack of the stall path at SS, TT and FF, from the final block, in two
+# halves: the decision logic into the stall registers, and the stall
+# registers out to the held units.
 STALL_MARGIN ?= 0
-STALL_SLACK = status=0; $(foreach corner,SS FF, \
+STALL_REGS ?= u_scatter.stall_*
+STALL_DECISION_REGS ?= $(STALL_REGS)
+STALL_LOGS ?= $(LOGS)
+STALL_SLACK = mkdir -p $(STALL_LOGS); status=0; $(foreach corner,SS TT FF, \
 	CORNER=$(corner) LIBS="$(call corner_libs,$(corner))" PLATFORM_DIR=$(PLATFORM_DIR) ODB=$(RESULTS)/6_final.odb \
-	SPEF=$(1) SDC=$(REPO_DIR)/constraints/nbe_func.sdc STALL_MARGIN=$(STALL_MARGIN) \
-	$(LAYOUT_RUN) $(REPO_DIR)/scripts/stall_slack.tcl > $(LOGS)/stall_$(corner).log 2>&1 || status=$$?; \
-	grep "^stall \|^FAIL" $(LOGS)/stall_$(corner).log || tail -5 $(LOGS)/stall_$(corner).log;)
+	SPEF=$(1) SDC=$(REPO_DIR)/constraints/nbe_func.sdc STALL_MARGIN=$(3) STALL_REGS="$(STALL_REGS)" \
+	STALL_DECISION_REGS="$(4)" \
+	$(LAYOUT_RUN) $(REPO_DIR)/scripts/stall_slack.tcl > $(STALL_LOGS)/$(2)_$(corner).log 2>&1 || status=$$?; \
+	grep "^stall " $(STALL_LOGS)/$(2)_$(corner).log || tail -5 $(STALL_LOGS)/$(2)_$(corner).log;)
 
 stall-slack: $(RESULTS)/6_final.gds
-	@$(call STALL_SLACK,$(RESULTS)/6_final.spef) exit $$status
+	@$(call STALL_SLACK,$(RESULTS)/6_final.spef,stall,$(STALL_MARGIN),$(STALL_DECISION_REGS)) exit $$status
 
+# The check must fail on a margin that the path cannot meet, on parasitics
+# that cannot be read, and on a decision half that finds no path.
 stall-slack-fault: $(RESULTS)/6_final.gds
-	@if $(MAKE) --no-print-directory stall-slack STALL_MARGIN=1000; then \
+	@if ( $(call STALL_SLACK,$(RESULTS)/6_final.spef,stall_margin,1000,$(STALL_DECISION_REGS)) exit $$status ); then \
 		echo "stall-slack-fault: a required slack of 1000 ps passed"; exit 1; fi
-	@if ( $(call STALL_SLACK,$(BUILD)/faults/missing.spef) exit $$status ); then \
-		echo "stall-slack-fault: a missing SPEF passed"; exit 1; fi
-	@echo "stall-slack-fault: both faults failed the check"
+	@if ( $(call STALL_SLACK,$(BUILD)/faults/missing.spef,stall_spef,$(STALL_MARGIN),$(STALL_DECISION_REGS)) \
+		exit $$status ); then echo "stall-slack-fault: a missing SPEF passed"; exit 1; fi
+	@if ( $(call STALL_SLACK,$(RESULTS)/6_final.spef,stall_no_path,$(STALL_MARGIN),u_scatter.no_stall_*) \
+		exit $$status ); then echo "stall-slack-fault: a decision half with no path passed"; exit 1; fi
+	@echo "stall-slack-fault: all three faults failed the check"
