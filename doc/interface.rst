@@ -212,3 +212,109 @@ resource, and the outcome.
      - ``in_ready`` stays low until the clear has finished
    * - a drain against a read-add-write
      - cannot happen: a drain starts only when the engine is idle
+
+Register rules
+--------------
+
+The rules in this section describe the accumulator bank pins and the
+pipeline registers rather than the ports. They follow from the sections Lane
+schedule and Scatter, stall and drain of the Rennesa-NBE specification and
+from the design as built, and they hold in every cycle once the units have
+left their first reset. ``N`` is the lane count.
+
+Accumulator banks
+~~~~~~~~~~~~~~~~~
+
+Each bank ``u_jacc0`` to ``u_jacc3`` has a single port with an enable, a
+write enable, an address and write data. An enabled cycle of a bank carries
+exactly one access of the table, apart from one cycle of a reset described
+below. A bank is enabled in no other cycle, and its write enable is high in
+an enabled cycle only for the writes of the table. Cycle ``t`` is the issue
+cycle of a read-add-write and ``d`` the cycle of a drain read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - access
+     - cycle
+     - banks enabled
+     - write enable
+     - address
+     - write data
+   * - read of a read-add-write for a lane request
+     - ``t``
+     - bank ``L + N*g`` of each lane ``L``
+     - low
+     - ``j`` of tag E
+     -
+   * - read of a read-add-write for a flush
+     - ``t``
+     - the granted bank
+     - low
+     - the flush address
+     -
+   * - write of a read-add-write
+     - ``t + 3``
+     - the bank of the read
+     - high
+     - the address of the read
+     - the old word plus the request's sum
+   * - drain read of word ``w``
+     - ``d``
+     - bank ``w mod 4`` alone
+     - low
+     - ``w / 4``
+     -
+   * - zero write of the drain
+     - ``d + 2``
+     - the bank of the read
+     - high
+     - the address of the read
+     - zero
+   * - post-reset clear
+     - from the scatter's first reset edge to 256 cycles after its last
+     - all four
+     - high
+     - 0 up to the last reset edge, then 0 to 255 in turn
+     - zero
+
+A reset edge drops every access in flight, so a read in the three cycles
+before it is left without its write. The sequencer is clocked through its
+clock gate, so when the front end is held as the reset arrives, the
+sequencer takes the reset one cycle after the scatter. In that cycle tag E
+can still issue a lane request beside the clear, and the bank then writes
+zero at the request's address, which the clear writes again later.
+
+Seen at the macro pins, every read is followed by a write of the same
+address two cycles later with zero data, or three cycles later, unless a
+reset comes between. Every write follows such a read or belongs to the
+clear.
+
+Pipeline valid bits
+~~~~~~~~~~~~~~~~~~~
+
+A reset edge clears every valid bit of the pipelines. In the sequencer these
+are the entry register (stage 0) and the tag stages 1 to 11 (``tag_stage``),
+and in the scatter the capture, add and write stages of each bank's
+read-add-write and the fetch and zero stages of the drain. The scatter takes
+the reset at every reset edge. The sequencer takes it at every reset edge at
+which the stall register is low, which includes the second edge of every
+reset because the first one clears the stall register.
+
+Issue schedule
+~~~~~~~~~~~~~~
+
+An i change costs no cycle when no conflict occurs. The lane schedule steps
+only through the groups and i atoms of an entry, and the cluster buffer
+holds the next i cluster in a register of its own. The first step of the
+entry behind an i change therefore issues in the cycle after the last step
+of the entry before, exactly as within an i list. A list of ``E`` entries
+that is never held and never waits for the pair FIFO issues in exactly
+``E * 16/N`` consecutive cycles (512 cycles for 64 entries at N = 2),
+whatever the number of i changes. Each conflict adds one held cycle.
+
+The specification does not fix the latency from a pair-list header to the
+first issued step, nor from the last step to the drain's first force word.
+Neither depends on the i clusters, so two lists without conflicts that
+differ only in their i clusters, sent with the same port timing, give the
+same count from the header to the first force word.
