@@ -687,8 +687,12 @@ def write_case(result, directory):
 
 
 def build_cases(box):
+    # deferred, since model.stall_burst imports this module
+    from model.stall_burst import stall_burst_case
+    from model.cycles import cycles_case
     return [workload_case(box), waterbox_full_case(box), random_case(), stall_case(), drain_case(),
-            steps_case(), edges_case(), reset_case(), fifo_full_case()]
+            steps_case(), edges_case(), reset_case(), fifo_full_case(), stall_burst_case(),
+            cycles_case()]
 
 
 # floating-point check of the water box

@@ -26,6 +26,29 @@ model = ["rtl/models/fakeram_256x128.sv"]
 name = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.sv"]
 
+# The rule checks of tb/nbe_rules.sv are bound into the design, which the
+# design's own bench must not do, so they run as an extra bench of the same
+# top, with the runs of tb/runs.txt and tb/rules_runs.txt. They bind to the
+# SRAM models and the top's ports, which the mutant check keeps by name.
+[[extra_bench]]
+top = "nbe_tb"
+files = ["tb/nbe_tb.sv", "tb/nbe_rules.sv"]
+plusargs = [
+  "+test=workload",
+  "+test=random +seed=1",
+  "+test=random +seed=2 +gaps +backpressure",
+  "+test=stall +seed=3 +gaps",
+  "+test=drain +seed=4 +backpressure",
+  "+test=steps +seed=5",
+  "+test=edges +seed=6",
+  "+test=reset +seed=7",
+  "+test=fifo_full +seed=8 +gaps",
+  "+test=reset +seed=12 +gaps +backpressure",
+  "+test=fifo_full +seed=11 +backpressure",
+  "+test=edges +seed=10 +gaps +backpressure",
+  "+test=cycles +conflict_free",
+]
+
 [[allow]]
 what = "constant_output"
 names = ["force_data[120]", "force_data[121]", "force_data[122]", "force_data[123]", "force_data[124]",

@@ -650,4 +650,16 @@ module nbe_tb #(
     end
   end
 
+  // The stall-burst run reads and forces nets inside the design, so it is
+  // compiled only into a separate build of the bench.
+`ifdef NBE_STALL_BURST
+`include "nbe_stall_burst.svh"
+`else
+  initial begin
+    string name;
+    if ($value$plusargs("test=%s", name) && name == "stall_burst")
+      fail("+test=stall_burst needs the bench built with NBE_STALL_BURST defined");
+  end
+`endif
+
 endmodule
