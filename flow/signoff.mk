@@ -8,7 +8,9 @@
 # non-zero status and "not signed off".
 SIGNOFF_OUT ?= $(BUILD)/signoff/nbe
 SIGNOFF_LOGS ?= $(BUILD)/signoff-logs
-SIGNOFF_CHECKS = clock-report stall-slack slvt-share check-routed equiv scan-shift reset-x bench bench-four-state
+SIGNOFF_FLAGS ?=
+SIGNOFF_CHECKS = clock-report path-report stall-slack sram-margin slvt-share check-routed equiv scan-shift reset-x \
+	bench bench-four-state
 
 signoff: $(RESULTS)/6_final.gds
 	@mkdir -p $(SIGNOFF_LOGS)
@@ -17,7 +19,7 @@ signoff: $(RESULTS)/6_final.gds
 		log=$(SIGNOFF_LOGS)/$$item.log; \
 		case $$item in \
 		handoff) $(MAKE) --no-print-directory handoff-views ;; \
-		command) signoff run signoff/nbe.toml --out $(SIGNOFF_OUT) ;; \
+		command) signoff run signoff/nbe.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) ;; \
 		equiv|scan-shift) $(MAKE) --no-print-directory $$item CHECK_DEF=$(RESULTS)/6_final.def ;; \
 		*) $(MAKE) --no-print-directory $$item ;; \
 		esac > $$log 2>&1; \
