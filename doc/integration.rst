@@ -3,15 +3,15 @@ Rennesa-NBE integration
 
 Rennesa-NBE is the nonbonded-force engine of a molecular-dynamics accelerator,
 and the accelerator die carries 128 copies of it. Each copy is the hardened
-ASAP7 block ``nbe``: one flat netlist of 62,338 cells after routing (fill and
-taps aside) and nine SRAMs, on a die of 247.212 x 179.280 um, clocked at 1.0
-GHz by ``clk``. Signals are routed on M2 to M7, and the supplies leave the
-block as M7 straps. M8 and M9 are left to the top level. The figures in this
-document come from run 06, the first routed block, unless another run is
-named. Run 07 changed only the supply grid.
+ASAP7 block ``nbe``: one flat netlist of 62,629 cells after routing (fill,
+decap, taps and SRAMs aside) and nine SRAMs, on a die of 247.212 x 179.280
+um, clocked at 1.0 GHz by ``clk``. Signals are routed on M2 to M7, and the
+supplies leave the block as M7 straps. M8 and M9 are left to the top level.
 
-The whole sign-off of run 07 passed (run record "Run 07: supply grid for the
-pair FIFO").
+The figures in this document come from run 09, a whole sign-off of commit
+6ccf281 that gave SIGNOFF PASS with every project check passing (run record
+"Run 09: closure against the complete limits"), unless another run is named.
+The layout has not changed since run 07.
 
 Hand-off views
 --------------
@@ -19,7 +19,8 @@ Hand-off views
 ``make handoff`` builds the views from the final layout database into
 ``build/handoff``. ``make signoff`` rebuilds the block from a clean checkout,
 builds the same views, and runs the sign-off command and the project's own
-checks on the final layout.
+checks on the final layout. ``MANIFEST.txt`` beside the views gives each
+file's size and SHA-256 with the commit and run that made them.
 
 .. list-table::
    :header-rows: 1
@@ -43,9 +44,13 @@ checks on the final layout.
    * - ``nbe_SS.spef``, ``nbe_TT.spef``, ``nbe_FF.spef``
      - extracted parasitics of the whole block
      - ``extract_parasitics`` with the platform's rules, then ``write_spef``
-   * - ``nbe_func.sdc``, ``nbe_shift.sdc``
-     - the block's constraints for modes ``func`` and ``shift``
-     - copied
+   * - ``nbe_func_SS.sdc`` to ``nbe_shift_FF.sdc``
+     - stand-alone constraints for each mode and corner
+     - ``flow/write_handoff_sdc.tcl`` from the final database, one session
+       per mode and corner
+   * - ``MANIFEST.txt``
+     - size, SHA-256, commit and run of every file above
+     - ``scripts/manifest.py``
 
 .. list-table::
    :header-rows: 1
@@ -73,9 +78,12 @@ one session, the fast view takes the slow clock-to-output, which hides hold
 misses at the top. The session reads the database, extracts the parasitics,
 reads them back, and then reads a run-time copy of the functional constraints
 from which the ``set_driving_cell`` lines are removed. A driving cell on the
-clock port would otherwise be counted into every arc of the model. The timing
-model leaves out the constraints' OCV derates, so the top applies its own
-derates to the block's arcs.
+clock port would otherwise be counted into every arc of the model.
+
+The view's setup and hold checks at the inputs carry the block's 5% OCV
+derates, and its clock-to-output arcs do not. A top that derates the block's
+arcs by its own 5% therefore times the outputs as the block does, and the
+input checks with the derate counted twice, which is pessimistic.
 
 The platform's extraction rules hold a single model, so the three SPEF files
 carry the same resistance and capacitance, apart from rounding in the last
@@ -84,13 +92,104 @@ digit. The corners differ in their cell libraries only.
 Every file is checked to exist and to be non-empty. The abstract and the three
 libraries are then read back in OpenROAD, which must find the die size of the
 final DEF, the same 663 signal pins, VDD and VSS in the abstract, and every
-one of the 663 ports in the cell ``nbe`` of each library. The views of run 06
-passed this check.
+one of the 663 ports in the cell ``nbe`` of each library.
 
-The constraint files source a Tcl file of the sign-off command, whose
-``at_mean_arrival`` places the port delays at the mean clock arrival. They
-must be read where that command is installed, with ``::clock_tree_built`` set
-to 1 and the parasitics loaded.
+Hand-off constraints
+--------------------
+
+The hand-off constraints need nothing but an SDC reader. Their port delays
+count from a virtual clock ``clk_virtual``, whose source latency is the
+block's mean clock arrival at its registers at that corner, the figure that
+the block's own constraints take from the sign-off command's helper. The
+latency includes the ``BUFx4`` that drives ``clk`` in the block's
+constraints, so the top times ``clk`` propagated from the input of that
+driver. The files keep the port groups, delays, driving cell, load,
+uncertainty and case analysis of the mode's own constraints. They leave out
+the OCV derates, which the top applies to the block's view, and the maximum
+transition, which the view's pins carry.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``clk_virtual`` latency, both modes (ps)
+   * - SS
+     - 203.8
+   * - TT
+     - 158.3
+   * - FF
+     - 133.8
+
+Each file is read back with its corner's timing view in a top that wires
+every port of ``nbe`` out, in OpenSTA without the sign-off command, and the
+worst slack of each port group is set beside the block's own, taken from the
+final database with the block's constraints. The read-back gives more slack
+at every port, by 14.8 to 37.7 ps at SS and 8.6 to 19.7 ps at FF (run 09):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - setup at SS, block / read-back (ps)
+     - hold at SS (ps)
+     - setup at FF (ps)
+     - hold at FF (ps)
+   * - ``in_data``
+     - +228.1 / +245.2
+     - +71.7 / +88.7
+     - +382.2 / +392.7
+     - +22.6 / +33.0
+   * - ``in_valid``
+     - +80.2 / +117.9
+     - +119.3 / +136.9
+     - +305.6 / +325.3
+     - +43.0 / +53.9
+   * - ``force_ready``
+     - +131.7 / +148.8
+     - +73.3 / +90.3
+     - +297.7 / +308.2
+     - +23.2 / +33.6
+   * - ``rst_n``
+     - +250.6 / +266.7
+     - +75.3 / +94.0
+     - +367.2 / +376.6
+     - +24.1 / +35.7
+   * - ``scan_in``
+     - +220.6 / +235.4
+     - +68.0 / +88.3
+     - +346.8 / +355.3
+     - +23.6 / +35.5
+   * - ``in_ready``
+     - +203.8 / +232.3
+     - +167.3 / +194.4
+     - +329.4 / +346.0
+     - +79.4 / +94.9
+   * - ``force_data``
+     - +316.3 / +344.3
+     - +103.6 / +127.4
+     - +448.7 / +464.3
+     - +42.8 / +56.5
+   * - ``force_valid``
+     - +328.6 / +356.1
+     - +150.5 / +176.8
+     - +453.8 / +469.3
+     - +66.6 / +81.5
+   * - ``scan_out``
+     - +196.4 / +225.1
+     - +95.8 / +119.2
+     - +325.7 / +342.4
+     - +42.6 / +56.3
+
+Two causes account for the differences. The block's constraints hang the
+port delays on one register near the mean arrival and time them against its
+derated late or early arrival, which costs every input check 16.8 ps at SS
+(10.3 ps at FF) and every output check 6.8 ps (3.9 ps at FF) against an
+ideal virtual clock. The view's clock-to-output arcs carry no derate, which
+is worth another 17 to 22 ps at the outputs at SS. The one larger difference
+is the setup check of ``in_valid``, for which the timing view gives 21 ps more
+slack at SS (9 ps at FF) than the paths of the final block. An integrator
+should keep 21 ps in hand on ``in_valid``, or time it flat. The cause in the
+model writer was not found.
 
 Pins
 ----
@@ -166,10 +265,10 @@ to 7). They meet each net's M7 straps at 360 points, which are the source
 points of sign-off's static IR analysis of the block.
 
 The specification allows 3% of static IR drop per rail. The block keeps 1% of
-that from its M7 pins, and the top's M8 and M9 grid keeps 2%. Run 07 read
+that from its M7 pins, and the top's M8 and M9 grid keeps 2%. Run 09 read
 0.60% on VDD (4.21 mV) and 0.46% on VSS (3.21 mV) at the workload's power of
-about 82 mW at TT. The figures rest on the SRAMs' typical-only power and are
-estimates.
+81.6 mW at TT, of which the SRAMs' views give 58.2 mW and leakage 1.3 mW.
+The figures rest on the SRAMs' typical-only power and are estimates.
 
 Clock
 -----
@@ -179,51 +278,63 @@ takes it to the middle of the core, and a tree of SLVT buffers with a skew
 bound of 40 ps spreads from there to every flop and to a buffer beside each
 SRAM clock pin. Clock wires are on M5 to M7. The specification's targets are
 at most 350 ps of insertion delay and 80 ps of skew at every corner, SRAM
-clock pins included.
+clock pins included, read with the 5% late derate (at SS for the insertion
+limit).
 
 .. list-table::
    :header-rows: 1
 
    * - corner
-     - insertion delay, min / mean / max (ps)
-     - skew (ps)
+     - insertion, late derate, min / mean / max (ps)
+     - skew, derated (ps)
+     - insertion without derates, min / mean / max (ps)
+     - skew without derates (ps)
    * - SS
+     - 208.1 / 220.8 / 233.9
+     - 57.0
      - 198.2 / 210.3 / 222.8
      - 24.6
    * - TT
+     - 161.1 / 171.0 / 184.1
+     - 46.3
      - 153.5 / 162.8 / 175.3
      - 21.8
    * - FF
+     - 134.9 / 144.2 / 157.6
+     - 41.5
      - 128.4 / 137.4 / 150.1
      - 21.6
 
-These are run 08's figures from ``make clock-report``, with extracted
-parasitics, without the OCV derates, from a ``BUFx4`` driving ``clk`` to every
-flop and SRAM clock pin. Sign-off read 206.4 ps of clock arrival and 23.6 ps
-of skew at SS in the same run. The estimate after the tree, before routing,
-was 211 to 229 ps at SS with 17.9 ps of skew (run 05, recorded in "Runs 03 to
-05: clock tree and hold repair").
+These are run 09's figures from ``make clock-report``, with extracted
+parasitics, from a ``BUFx4`` driving ``clk`` to the 10,933 flops and ten SRAM
+clock pins. The derated skew runs from the earliest early arrival to the
+latest late arrival with no credit for the shared part of the tree, so it is
+an upper bound. Among late arrivals alone the spread is 25.8 ps at SS. The
+SRAM clock pins arrive 215.7 to 232.1 ps after the edge at SS with the late
+derate.
 
 The timing views carry the tree's latency from an ideal edge at the port as
-the minimum and maximum clock tree path. At zero input transition these are
-180.2 and 213.9 ps at SS, 141.9 and 166.8 ps at TT, and 119.4 and 143.8 ps at
-FF (views of run 06).
+the minimum and maximum clock tree path.
 
 Port budgets count from the clock's mean arrival at the block's registers, not
-from the clock port. The block's constraints therefore stand for a virtual
-clock whose latency equals that mean arrival at each corner (210.3, 162.8 and
-137.4 ps at SS, TT and FF in run 08). The integrator must balance the
-insertion delay of the neighbouring engines and routers to this block's mean
-arrival at each corner, or the budgets below no longer hold.
+from the clock port. The hand-off constraints give it as the latency of
+``clk_virtual`` (section Hand-off constraints). The integrator must balance
+the insertion delay of the neighbouring engines and routers to this block's
+mean arrival at each corner, or the budgets below no longer hold.
 
 Reset
 -----
 
 ``rst_n`` is active low and synchronous to ``clk``. It meets a single flop at
-the west edge and must be asserted for at least 8 cycles. From the fifth cycle
-of reset until the post-reset clear of 256 cycles has finished, ``in_ready``
-and ``force_valid`` are low. The cycles seen at the ports are given in the
-Rennesa-NBE interface, section Reset.
+the west edge, reaches every unit three cycles after the pin through two
+further stages of replicated flops, and must be asserted for at least 8
+cycles. From the fifth cycle of reset on, ``in_ready`` and ``force_valid``
+are low. Once the units leave reset, the scatter writes zero to every address
+of the four accumulator banks, which takes 256 cycles, and ``in_ready`` rises
+260 cycles after the first cycle in which ``rst_n`` is high. The coordinate
+and table SRAMs are not cleared, so the host reloads them after every reset.
+The cycles seen at the ports are given in the Rennesa-NBE interface, section
+Reset, and the bank accesses of the clear in its section Register rules.
 
 Port budgets
 ------------
@@ -272,6 +383,54 @@ transition is 250 ps.
 
 Every minimum input and output delay is 0 ps. Force bits 126 to 120 are zero
 by the force word's format, so those outputs are constant.
+
+Stall path
+----------
+
+The stall is the one signal that a cycle's decision spreads over the whole
+block within the next cycle. It is timed in two halves by ``make
+stall-slack``. The decision half is every path into the D pins of the three
+stall registers (``u_scatter.stall_core``, ``stall_lane[0]``,
+``stall_lane[1]``), from the sequencer's 42 tag registers, the scatter's 76
+read-add-write pipeline registers, the reducer's 12 flush-state registers,
+``stall_core`` itself and the reset pipeline. The distribution half is every
+path from the stall registers to the 201 endpoints they reach: the enables
+of the six clock gates that hold the lanes, sequencer, cluster buffer,
+reducer and scatter, the 80 address and enable pins of the SRAM re-read
+multiplexers, and 115 other registers and inferred clock-gate enables (the
+re-read address registers, the flush arbitration and the reducer's flush
+copy). The three scan inputs that follow the stall registers on the chains
+are timed in mode ``shift``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - half
+     - endpoints
+     - setup SS / TT / FF (ps)
+     - hold SS / TT / FF (ps)
+   * - decision
+     - 3
+     - +114.3 / +395.1 / +549.3
+     - +135.4 / +84.6 / +55.7
+   * - distribution, clock-gate enables
+     - 6
+     - +483.1 / +621.3 / +698.7
+     - +225.3 / +166.4 / +132.9
+   * - distribution, SRAM address and enable pins
+     - 80
+     - +224.4 / +441.8 / +562.5
+     - +141.4 / +78.0 / +41.7
+   * - distribution, other registers
+     - 115
+     - +114.3 / +395.1 / +549.3
+     - +84.9 / +54.6 / +35.8
+
+The worst setup path of both halves is the loop from ``stall_core`` through
+the next-tag select into ``stall_lane[1]``, not the fanout to the held units.
+The worst hold paths run from the reset pipeline into ``stall_core``
+(decision) and from ``stall_lane[0]`` to a lane's held table address
+(distribution). Figures are from run 09, on the flow's own extraction.
 
 Scan
 ----
@@ -325,7 +484,7 @@ the complement of its input.
 
 The chains are stitched by location, and the flow writes the order of each
 chain beside the final database (``scan_chains.txt``). A shift simulation of
-the final netlist passed through all eight chains (run 06 database).
+the final netlist passed through all eight chains (run 09).
 
 SRAMs
 -----
@@ -347,6 +506,51 @@ empty. The SRAMs have a typical view only, which every corner uses. Sign-off
 derates their delays by 10% each way and their setup times by 10% more. Every
 slack, power and IR figure that rests on them, the block's views included, is
 an estimate.
+
+The typical view gives a clock-to-output delay of 218 ps and setup and hold
+times of 50 ps. ``make sram-margin`` scales the clock-to-output delay and
+setup time of all nine macros together on the final layout. At SS in mode
+``func`` setup still closes up to 2.08 times the derated values, that is 2.29
+times the typical view, or about 499 ps of clock-to-output and 114 ps of
+setup. The first path to fail runs from bank ``u_jacc0`` through the drain's
+bank multiplexer into the force output register
+(``u_jacc0.u_macro/rd_out[58]`` to ``u_scatter.head_word[58]``). At FF, hold
+still closes with the clock-to-output delay down to 0.175 times the derated
+early value, 0.157 times the typical view or about 34 ps, and the binding
+path is the read-add-write capture from ``u_jacc3``. Real macros therefore
+need no new timing work while their slow-corner clock-to-output stays below
+about 499 ps and their setup below about 114 ps, OCV included, and their
+fast-corner clock-to-output above about 34 ps. The hold times were not
+scaled. Write data into ``u_jacc3`` has 17.0 ps of hold slack at FF against
+the typical 50 ps hold time, so a macro whose fast-corner hold time exceeds
+about 67 ps needs hold repair on the bank write data. The figures are run
+09's, on the flow's own extraction, which reads setup at SS about 4 ps worse
+than sign-off.
+
+Estimates and omissions
+-----------------------
+
+These figures rest on estimates:
+
+* every slack, power and IR figure that involves an SRAM, because the
+  macros have a typical view only (section SRAMs gives the margin);
+* the three SPEF files and every corner's slack, because the kit's
+  extraction rules hold one RC model;
+* the static IR drop, which assumes the top's M8 straps described under
+  Power and feeds the block only where they cross its M7 straps.
+
+The views leave out the following:
+
+* the SRAMs' layout, which the kit does not have, so their cells in
+  ``nbe.gds`` are empty and LVS treats them as black boxes;
+* the OCV derates of the clock-to-output arcs (section Hand-off views);
+* mode ``shift`` in the timing views, which are written from the
+  constraints of mode ``func``, so the shift read-back uses the functional
+  arcs;
+* power, which the views do not model. Sign-off read the power of the
+  workload at TT (section Power);
+* the scan chain order, which stands beside the final database
+  (``scan_chains.txt``) and not among the views.
 
 Hierarchy
 ---------

@@ -586,6 +586,12 @@ registers. The targets are at most 350 ps of insertion delay and 80 ps of
 skew at every corner, SRAM clock pins included. The held units' clocks pass
 through their ICG cells, whose enables come straight from the stall copies.
 
+The routed block (run 09) meets them with margin. With the 5% late derate
+the insertion delay is 208 to 234 ps at SS, 161 to 184 ps at TT and 135 to
+158 ps at FF, and the skew from the earliest early to the latest late
+arrival is 57.0, 46.3 and 41.5 ps. Without derates the skew is 24.6, 21.8
+and 21.6 ps.
+
 Scan
 ----
 
@@ -660,7 +666,8 @@ flops, and placement 56,912 cells with port and repair buffers (runs table,
 run 02). A lane is about 16,800 placed cells, so one lane would place about
 40,100, and two lanes, the planned count, come nearest the 50,000 placed
 cells of the statement of work. Hold repair after the tree adds about 4,900
-buffers, most of them at SRAM inputs, and the routed block has 62,629 cells.
+buffers, most of them at SRAM inputs, and the routed block has 62,629 cells
+(run 09, fill, decap, taps and SRAMs aside), of which 10.3% are SLVT.
 
 .. list-table::
    :header-rows: 1
@@ -704,7 +711,9 @@ Floorplan
 
 The RTL is frozen at commit 341832c. The outline below is the one that the
 frozen design gives, and a later RTL change needs a reason from a report, a
-review or a failing test.
+review or a failing test. The outline is part of the specification's limits
+as a goal of at most 44,321 um2 of die area, and a change of outline is a
+change of this specification with a written reason.
 
 The outline is a rectangle near 1.4:1, long edge east-west, sized at the
 floorplan for 54% utilisation of cells and macros over the core. Flops count
