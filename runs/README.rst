@@ -109,13 +109,23 @@ SRAMs' typical-only views are estimates.
      - 0
      - 9,635
      - "Run 09: closure against the complete limits"
+   * - 10
+     - b5299c7
+     - make signoff, clean checkout, release 1.0
+     - +24.1
+     - 0
+     - +9.9 (FF)
+     - 0
+     - 0
+     - 9,635
+     - "Run 10: release 1.0"
 
 Runs 03 to 05 are estimated after the tree, with propagated clocks at SS and
-FF together. Runs 06 to 09 are sign-off's readings with extracted parasitics.
+FF together. Runs 06 to 10 are sign-off's readings with extracted parasitics.
 
 ``nbe_placed.png`` shows run 02: the coordinate SRAMs in the north corners,
 the pair FIFO between the inbound pins, and the tables and accumulator banks
 along the south edge.
 
-``nbe_routed.png`` shows run 07, routed and filled. Runs 08 and 09 built the
+``nbe_routed.png`` shows run 07, routed and filled. Runs 08 to 10 built the
 same layout.
