@@ -11,7 +11,9 @@ supplies leave the block as M7 straps. M8 and M9 are left to the top level.
 The figures in this document come from run 09, a whole sign-off of commit
 6ccf281 that gave SIGNOFF PASS with every project check passing (run record
 "Run 09: closure against the complete limits"), unless another run is named.
-The layout has not changed since run 07.
+The layout has not changed since run 07. The views of release 1.0
+come from run 10, a clean checkout of commit b5299c7 that built the same
+final layout and gave the same sign-off figures.
 
 Hand-off views
 --------------
