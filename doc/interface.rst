@@ -119,6 +119,10 @@ readable registers.
    * - force accumulators (1,024 atoms)
      - pair-list entries; cleared by a drain
      - zero after the post-reset clear
+   * - saturation flag (from release 1.1)
+     - set by a saturating pair; read into word 1,023 and cleared by a
+       drain
+     - clear
 
 A coordinate load or table write that a reset interrupts leaves the clusters
 or segments it had not finished undefined. The host reloads both after every
@@ -151,6 +155,36 @@ cluster ``w / 4``, and zeroes each accumulator behind the read. Bit 127 is set
 on word 1,023 and clear on every other word. With ``force_ready`` high the
 words leave at one a cycle. A drain with no entries since the last drain
 returns 1,024 zero words (with the last flag on the final one).
+
+From release 1.1, bit 126 of word 1,023 is the saturation flag. It is set
+when at least one pair of an entry that follows the previous drain, or the
+last reset, and precedes this drain in the stream had its force scalar
+clipped in step 7 of the force computation, in full or exclusion mode. Bit
+126 of every other word, and bits 125 to 120 of every word, are zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - effect on the flag
+   * - a pair of an entry saturates
+     - the flag is set; further saturating pairs, and a pair repeated in a
+       held cycle, change nothing
+   * - a bubble, or a pair with ``T = 0`` (mode none, outside the cutoff)
+     - none
+   * - the drain reads word 1,023 from its bank
+     - the flag is captured for word 1,023 and cleared in the same cycle
+   * - word 1,023 waits at the port with ``force_ready`` low
+     - the word keeps the value captured at its read
+   * - reset
+     - the flag and a captured value are cleared
+
+The capture happens when word 1,023 is read, not when it leaves the port.
+Entries behind the drain start only after its last zero write, so their
+pairs count toward the next drain even while word 1,023 still waits at the
+port. A drain with no saturating pair since the last drain or reset, a
+drain behind a reset, and a drain with no entries ahead of it all return
+bit 126 clear.
 
 Reset
 -----
@@ -212,6 +246,14 @@ resource, and the outcome.
      - ``in_ready`` stays low until the clear has finished
    * - a drain against a read-add-write
      - cannot happen: a drain starts only when the engine is idle
+   * - a drain's read of word 1,023 against a saturating pair of an entry
+       behind the drain
+     - cannot meet in one cycle: the entry issues only after the drain's
+       last zero write, two cycles after the read. The pair counts toward
+       the next drain. Were a pair to set the flag in the cycle of the read,
+       it would also count toward the next drain.
+   * - a saturating pair against a reset
+     - the reset wins; a pair evaluated before the reset reaches no drain
 
 Register rules
 --------------

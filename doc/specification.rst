@@ -61,14 +61,15 @@ are recorded in the section on size.
    * - interaction lane (x N)
      - ``nbe_lane``
      - one atom pair a cycle: displacement, r squared, cutoff, table read,
-       interpolation, combination, force scalar, components
+       interpolation, combination, force scalar and its saturation flag,
+       components
    * - i-force reducer
      - ``nbe_i_reducer``
      - 4 atoms x 3 components x 40-bit accumulators and a flush copy
    * - j-force scatter
      - ``nbe_j_scatter``
      - per-lane partial sums, bank-address check and stall, read-add-write per
-       bank, post-reset clear, drain, force port
+       bank, post-reset clear, drain, saturation report, force port
    * - wrappers
      - ``nbe_sram_256x256``, ``nbe_sram_256x128``, ``nbe_sram_128x64``,
        ``nbe_clock_gate``, ``nbe_reset_pipe``
@@ -174,12 +175,15 @@ Force word (128 bits)
      - fy
    * - ``[119:80]``
      - fz
-   * - ``[126:120]``
+   * - ``[125:120]``
      - zero
+   * - ``[126]``
+     - saturated, set only on word 1,023 of a drain (section Saturation
+       report); zero on every other word
    * - ``[127]``
      - last, set only on word 1,023 of a drain
 
-The accumulator banks store the same layout with bit 127 zero.
+The accumulator banks store the same layout with bits 127 and 126 zero.
 
 Constants
 ~~~~~~~~~
@@ -237,7 +241,9 @@ divides ``v`` by 2^k and rounds to nearest, ties to even.
 
    ``T`` is exact in 48-bit two's complement.
 7. Force scalar. ``s = RNE(T, 20)``, saturated to the 24-bit range
-   [-2^23, 2^23 - 1].
+   [-2^23, 2^23 - 1]. The pair saturates when ``RNE(T, 20)`` lies outside
+   that range. Only a full or exclusion pair inside the cutoff can
+   saturate, because every other pair has ``T = 0``.
 8. Components. ``mx = dx >>> 8`` (24 bits), likewise ``my`` and ``mz``.
    ``fx = RNE(s*mx, 8)``, a 40-bit two's complement number that never
    overflows, likewise ``fy`` and ``fz``.
@@ -396,7 +402,8 @@ trees, and the times are estimates; placed timing is in the run records.
        ``qq*k_excl``, Booth coded, to carry-save form
      - 8 levels, 650
    * - 9
-     - add the three products, round to nearest even, saturate to 24 bits
+     - add the three products, round to nearest even, saturate to 24 bits;
+       register the saturation flag
      - 48-bit add and round, 650
    * - 10
      - component products ``s*mx``, ``s*my``, ``s*mz``, Booth coded, to
@@ -502,6 +509,38 @@ behind it directly, so a word is never lost or repeated, and the drain runs
 at one word a cycle while ``force_ready`` stays high. The drain ends with its
 last zero write.
 
+Saturation report
+~~~~~~~~~~~~~~~~~
+
+Bit 126 of word 1,023 of a drain is set when at least one atom pair of an
+entry between the previous drain (or the last reset) and this drain in
+stream order saturated in step 7, in full or exclusion mode. It does not
+tell how many pairs saturated or which. Bit 126 of words 0 to 1,022 and
+bits 125 to 120 of every word are zero.
+
+Each lane registers its saturation flag with the force scalar in stage 9.
+The scatter holds one flag, ``saturation_seen``, which is set in every cycle
+in which tag E-2 is valid and the stage 9 flag of some lane is set. A pair
+held by a stall sets it again in each held cycle, which changes nothing, and
+a bubble never sets it. When the drain reader issues the read of word 1,023
+(cycle ``d``), the scatter copies ``saturation_seen`` into a second flag,
+``saturation_report``, and clears ``saturation_seen``. A set in cycle ``d``
+itself is kept for the next drain. Word 1,023 carries ``saturation_report``
+in bit 126 from the queue to the port, however long ``force_ready`` holds
+it there.
+
+The read of word 1,023 divides the pairs in stream order. A drain starts
+only when the pipeline is empty, so every pair ahead of it has passed stage
+9 before cycle ``d``. Entries behind the drain wait for its last zero write
+in ``d + 2``, so each of their pairs reaches stage 9 after ``d`` and counts
+toward the next drain, even while word 1,023 still waits at the port.
+``saturation_report`` changes again only at the next drain's read of its
+word 1,023, and by then the earlier word 1,023 has left, because the
+next drain reads 1,020 words through the four-entry queue before it.
+
+Reset clears both flags and the tag valid bits that qualify the stage 9
+flags, so a pair evaluated before a reset never reaches a report.
+
 Post-reset clear
 ~~~~~~~~~~~~~~~~
 
@@ -569,8 +608,9 @@ three cycles of margin. While a unit's reset is asserted, and during the
 post-reset clear, ``in_ready`` and ``force_valid`` are low. The Rennesa-NBE
 interface document (section Reset) gives the cycles as seen at the ports.
 
-Reset clears the FIFO, the tags, the stall, the reducer, the scatter, the
-force queue and the constants, and starts the post-reset clear. The
+Reset clears the FIFO, the tags, the stall, the reducer, the scatter
+(with both saturation flags), the force queue and the constants, and starts
+the post-reset clear. The
 coordinate and table SRAMs are not cleared: the host reloads them after a
 reset.
 
@@ -784,3 +824,23 @@ header beat is accepted to the cycle in which the drain's first force word is
 valid. ``C`` includes the pipeline's fill and drain, every stall and every
 flush, so the figure is a lower bound on the rate inside the list. The
 specification requires at least 85%.
+
+Changes
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - change
+     - reason
+   * - 1.0
+     - first release
+     -
+   * - 1.1
+     - bit 126 of word 1,023 of a drain reports force-scalar saturation
+       since the previous drain or reset (section Saturation report); each
+       lane gains a stage 9 flag and the scatter two flags. Built as an ECO
+       on the 1.0 layout.
+     - saturation in step 7 was silent, so a host could not tell that a
+       time step had clipped a force
