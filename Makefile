@@ -338,3 +338,4 @@ include scripts/stall.mk
 include scripts/reports.mk
 include scripts/margin.mk
 include flow/signoff.mk
+include flow/function_eco.mk
