@@ -174,3 +174,122 @@ been through a review of their own.
      - The stall then reaches a few clock-gate enables and the SRAM re-read
        multiplexers instead of thousands of register enables.
      - stall-path slack report at SS and FF
+
+Release 1.1 change
+------------------
+
+Before its RTL was written, the saturation report of release 1.1 was read
+against the specification and the 1.0 RTL, separately from its writing.
+Concrete cases were worked through the stall, drain, backpressure,
+reset and scan behaviour and through the rounding boundaries of step 7. The
+mechanism held in every case, and the faults below are in the documents.
+Where the fix names a change of wording, it is made in the Rennesa-NBE
+specification or interface. The chain table of S5 and the integration notes
+of S6 wait for the 1.1 layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A saturating entry, then a reset, then a drain with no entries. The
+       entry follows the previous drain, so the wording "follows the previous
+       drain, or the last reset" counts it, yet it was discarded. Conversely,
+       a reset, a reload, a saturating entry and a drain: the drain is
+       "behind a reset", which the interface listed as returning bit 126
+       clear, yet the flag must be set.
+     - wording
+     - Both documents count entries that follow both the previous drain and
+       the last reset. Bit 126 is clear when no pair has saturated since the
+       later of the two, and in particular on a drain that directly follows a
+       reset or a drain with no entry between them.
+     - bench run ``test=saturation`` (drain, saturating entry, reset, empty
+       drain; and reset, saturating entry, drain)
+   * - S2
+     - ``force_ready`` low for 2,000 cycles after the read of word 1,023
+       while later entries saturate. A design that ANDs
+       ``saturation_report`` with the last bit of the output register gives
+       the right bit, but ``force_data[126]`` is then a gate output, against
+       the rule that every port meets a flop. The text allowed both designs.
+     - minor
+     - Bit 126 has a flop of its own in the output register, loaded from
+       ``saturation_report`` with word 1,023, so every ``force_data`` bit
+       stays a flop output.
+     - bench run ``test=saturation`` (long hold at the port, later entries
+       saturating); a check of the 1.1 netlist that a flop drives every
+       ``force_data`` bit
+   * - S3
+     - Every pair saturating (exclusion, ``q_i`` = 1,536, ``q_j`` = 1,024,
+       ``k_excl`` = 5,592,405) and the stall register set in the cycle of the
+       scatter's first reset edge. The sequencer and lanes keep tag E-2 and
+       its stage 9 flag one more cycle with the stall now clear, so
+       ``saturation_seen`` sees a set at the second reset edge. A flag
+       cleared on the first reset edge only, or set ahead of its clear,
+       reports bit 126 on an empty drain after the reset. The text said the
+       tag valid bits clear with the flags.
+     - wording
+     - The flags clear at every reset edge with priority over a set, and
+       the text explains the cycle in which a held front end still presents
+       tag E-2.
+     - stall-burst run with the stall forced in the cycle of the first reset
+       edge, then an empty drain with bit 126 clear
+   * - S4
+     - Two drains back to back with ``force_ready`` low. The text said that
+       the next drain reads 1,020 words before its word 1,023. It reads
+       1,023, and the four-word queue, counted with the reads in flight,
+       already forces the earlier word 1,023 out before the next drain reads
+       its word 3 (cycle model of the 1.0 drain reader under random
+       ``force_ready``).
+     - wording
+     - The argument is restated from the queue depth.
+     - bench run ``test=saturation`` (saturating entries, two drains back to
+       back with ``force_ready`` low until the second drain waits, then
+       random)
+   * - S5
+     - The new flops (a flag per lane, two flags and bit 126 of the output
+       register in the scatter) change the flop count and the chain lengths. One
+       flop added to chain 0 makes it 1,367 long and inverting, so a shift
+       test built from the documented chain table fails on every bit of that
+       chain, and a flop left off the chains breaks full scan. The change
+       did not say where the flops go.
+     - minor
+     - The change states that the new flops are scan flops on the existing
+       chains. The flop count and the chain table of the specification, the
+       integration notes and the README are restated from the 1.1 chain
+       order once the ECO is routed.
+     - scan shift simulation of the 1.1 netlist against its chain order,
+       and the chain table compared with it
+   * - S6
+     - The integration notes say that force bits 126 to 120 are constant,
+       and the 1.0 views drive them from tie cells. A top level built to
+       those notes ties off or case-analyses ``force_data[126]``, so the
+       host never sees the report. The 1.0 bench also fails on word 1,023 of
+       any drain with a saturating pair, because it requires bits 126 to 120
+       to be zero.
+     - minor
+     - The 1.1 integration notes and views give bits 125 to 120 as constant
+       and bit 126 as a flop output under the 400 ps output budget. The 1.1
+       bench compares bit 126 with the reference model and keeps the check
+       on bits 125 to 120.
+     - 1.1 path report with ``force_data[126]`` among the timed outputs;
+       bench run ``test=saturation``
+   * - S7
+     - ``q_i`` = ``q_j`` = -2,048 and ``k_excl`` = -2,097,152 give
+       ``T`` = -2^43 and ``s`` = -2^23 exactly. A reading of "clipped" that
+       takes any scalar at a limit as clipped expects bit 126 set, where
+       the specification gives clear. ``T`` = 2^43 - 2^19 (``q_i`` = 1,536,
+       ``q_j`` = 1,024, ``k_excl`` = 5,592,405) rounds to 2^23 and sets
+       the flag, while ``T`` one lower gives the same ``s`` = 2^23 - 1 and
+       leaves it clear.
+     - wording
+     - The interface defines a clipped scalar as one whose ``RNE(T, 20)``
+       lies outside the 24-bit range, and says that a scalar rounding
+       exactly to a limit is not clipped.
+     - bench run ``test=saturation`` (exclusion and full entries at
+       ``T`` = 2^43 - 2^19 and one lower, -2^43 - 2^19 and one lower, and
+       -2^43, each followed by a drain)

@@ -157,10 +157,12 @@ words leave at one a cycle. A drain with no entries since the last drain
 returns 1,024 zero words (with the last flag on the final one).
 
 From release 1.1, bit 126 of word 1,023 is the saturation flag. It is set
-when at least one pair of an entry that follows the previous drain, or the
-last reset, and precedes this drain in the stream had its force scalar
-clipped in step 7 of the force computation, in full or exclusion mode. Bit
-126 of every other word, and bits 125 to 120 of every word, are zero.
+when at least one pair of an entry that follows both the previous drain and
+the last reset, and precedes this drain in the stream, had its force scalar
+clipped in step 7 of the force computation, in full or exclusion mode. A
+scalar is clipped when ``RNE(T, 20)`` lies outside the 24-bit range, and a
+scalar that rounds exactly to -2^23 or 2^23 - 1 is not clipped. Bit 126 of
+every other word, and bits 125 to 120 of every word, are zero.
 
 .. list-table::
    :header-rows: 1
@@ -182,9 +184,10 @@ clipped in step 7 of the force computation, in full or exclusion mode. Bit
 The capture happens when word 1,023 is read, not when it leaves the port.
 Entries behind the drain start only after its last zero write, so their
 pairs count toward the next drain even while word 1,023 still waits at the
-port. A drain with no saturating pair since the last drain or reset, a
-drain behind a reset, and a drain with no entries ahead of it all return
-bit 126 clear.
+port. Bit 126 is clear when no pair has saturated since the later of the
+previous drain and the last reset. In particular, a drain that directly
+follows a reset or another drain, with no pair-list entry between them,
+returns bit 126 clear.
 
 Reset
 -----

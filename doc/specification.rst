@@ -513,10 +513,10 @@ Saturation report
 ~~~~~~~~~~~~~~~~~
 
 Bit 126 of word 1,023 of a drain is set when at least one atom pair of an
-entry between the previous drain (or the last reset) and this drain in
-stream order saturated in step 7, in full or exclusion mode. It does not
-tell how many pairs saturated or which. Bit 126 of words 0 to 1,022 and
-bits 125 to 120 of every word are zero.
+entry that follows both the previous drain and the last reset, and precedes
+this drain in stream order, saturated in step 7, in full or exclusion mode.
+It does not tell how many pairs saturated or which. Bit 126 of words 0 to
+1,022 and bits 125 to 120 of every word are zero.
 
 Each lane registers its saturation flag with the force scalar in stage 9.
 The scatter holds one flag, ``saturation_seen``, which is set in every cycle
@@ -525,9 +525,13 @@ held by a stall sets it again in each held cycle, which changes nothing, and
 a bubble never sets it. When the drain reader issues the read of word 1,023
 (cycle ``d``), the scatter copies ``saturation_seen`` into a second flag,
 ``saturation_report``, and clears ``saturation_seen``. A set in cycle ``d``
-itself is kept for the next drain. Word 1,023 carries ``saturation_report``
-in bit 126 from the queue to the port, however long ``force_ready`` holds
-it there.
+itself is kept for the next drain. The output register holds bit 126 in a
+flop of its own, which takes ``saturation_report`` whenever the register
+loads a word whose last bit is set, and zero with every other word. Word
+1,023 reaches the output register in ``d + 1`` at the earliest, so it
+carries the value captured in cycle ``d``, and ``force_data[126]`` is a flop
+output like every other bit. It keeps that value however long
+``force_ready`` holds the word there.
 
 The read of word 1,023 divides the pairs in stream order. A drain starts
 only when the pipeline is empty, so every pair ahead of it has passed stage
@@ -535,11 +539,18 @@ only when the pipeline is empty, so every pair ahead of it has passed stage
 in ``d + 2``, so each of their pairs reaches stage 9 after ``d`` and counts
 toward the next drain, even while word 1,023 still waits at the port.
 ``saturation_report`` changes again only at the next drain's read of its
-word 1,023, and by then the earlier word 1,023 has left, because the
-next drain reads 1,020 words through the four-entry queue before it.
+word 1,023. The earlier word 1,023 has left long before then. The queue,
+counted with the reads in flight, holds four words, so the earlier word
+1,023 leaves before the next drain reads its word 3.
 
-Reset clears both flags and the tag valid bits that qualify the stage 9
-flags, so a pair evaluated before a reset never reaches a report.
+Reset clears both flags at every reset edge, and the clear takes priority
+over a set in the same cycle. The tag valid bits that qualify the stage 9
+flags are cleared too, but a front end that is held when the reset arrives
+takes it one cycle after the scatter (Rennesa-NBE interface, section
+Register rules). In that cycle tag E-2 can still carry a saturating pair
+from before the reset, and its set meets the scatter's reset, which lasts
+at least 8 cycles. A pair evaluated before a reset therefore never reaches
+a report.
 
 Post-reset clear
 ~~~~~~~~~~~~~~~~
@@ -840,7 +851,8 @@ Changes
    * - 1.1
      - bit 126 of word 1,023 of a drain reports force-scalar saturation
        since the previous drain or reset (section Saturation report); each
-       lane gains a stage 9 flag and the scatter two flags. Built as an ECO
-       on the 1.0 layout.
+       lane gains a stage 9 flag, and the scatter two flags and bit 126 of
+       its output register, five scan flops on the existing chains. Built
+       as an ECO on the 1.0 layout.
      - saturation in step 7 was silent, so a host could not tell that a
        time step had clipped a force
