@@ -21,3 +21,26 @@ $(ECO_SRC)/applied: $(STAMPS)/eco-sources
 	touch $@
 
 eco-sources: $(ECO_SRC)/applied
+
+# The 1.1 layout. The project's checks of 1.0 run on it unchanged, with the
+# results, logs and netlists of 1.1 passed in and its final GDS taken as made.
+ECO_RESULTS := $(ECO_BUILD)/flow/results/asap7/nbe/base
+ECO_LOGS := $(ECO_BUILD)/flow/logs/asap7/nbe/base
+ECO_REPORTS := $(ECO_BUILD)/flow/reports/asap7/nbe/base
+ECO_CHECK_DIR := $(ECO_BUILD)/checks
+ECO_ON_LAYOUT = RESULTS=$(ECO_RESULTS) LOGS=$(ECO_LOGS) REPORTS=$(ECO_REPORTS) -o $(ECO_RESULTS)/6_final.gds
+ECO_ON_NETLIST = RTL_FILES="$(ECO_RTL_FILES)" CHECK_DEF=$(ECO_RESULTS)/6_final.def CHECK_DIR=$(ECO_CHECK_DIR) \
+	CHECK_CHAINS=$(ECO_RESULTS)/scan_chains.txt CHECK_SYNTH=$(ECO_BUILD)/synth -o $(ECO_RESULTS)/6_final.def
+ECO_LAYOUT_CHECKS := clock-report path-report stall-slack sram-margin slvt-share check-routed
+ECO_NETLIST_CHECKS := equiv scan-shift
+
+.PHONY: $(addprefix eco-,$(ECO_LAYOUT_CHECKS) $(ECO_NETLIST_CHECKS) reset-x)
+
+$(addprefix eco-,$(ECO_LAYOUT_CHECKS)): eco-%: $(ECO_RESULTS)/6_final.gds
+	@$(MAKE) --no-print-directory $* $(ECO_ON_LAYOUT)
+
+$(addprefix eco-,$(ECO_NETLIST_CHECKS)): eco-%: $(ECO_RESULTS)/6_final.gds
+	@$(MAKE) --no-print-directory $* $(ECO_ON_NETLIST)
+
+eco-reset-x: $(ECO_SRC)/applied
+	@$(MAKE) --no-print-directory reset-x RTL_FILES="$(ECO_RTL_FILES)" CHECK_DIR=$(ECO_CHECK_DIR)
