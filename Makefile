@@ -339,3 +339,4 @@ include scripts/reports.mk
 include scripts/margin.mk
 include flow/signoff.mk
 include flow/function_eco.mk
+include flow/handoff_eco.mk
