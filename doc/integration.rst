@@ -189,9 +189,40 @@ derated late or early arrival, which costs every input check 16.8 ps at SS
 ideal virtual clock. The view's clock-to-output arcs carry no derate, which
 is worth another 17 to 22 ps at the outputs at SS. The one larger difference
 is the setup check of ``in_valid``, for which the timing view gives 21 ps more
-slack at SS (9 ps at FF) than the paths of the final block. An integrator
-should keep 21 ps in hand on ``in_valid``, or time it flat. The cause in the
-model writer was not found.
+slack at SS (9 ps at FF) than the paths of the final block.
+
+The worst setup path from ``in_valid`` runs through a full adder
+(``u_inbound._2601_``, ``FAx1``) from input A to output CON, and on by the
+cell's arc from CON to SN into ``u_inbound.tail_valid``. The layout tool's
+model writer does not follow an arc between two outputs of one cell, so the
+view times this path by the direct arc from A to SN, which is shorter. With
+that one arc disabled in the block's own timing, the block's setup
+constraint on ``in_valid`` equals the view's at every corner. The view's
+constraint is short by the amounts below, every other input agrees with the
+block to 0.01 ps, and hold is not affected because the worst hold path
+leaves the adder by CON alone. An integrator should keep 28 ps at SS, 17 ps
+at TT and 11 ps at FF in hand on the setup of ``in_valid``, or time it flat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - rising edge (ps)
+     - falling edge (ps)
+   * - SS
+     - 27.3
+     - 11.0
+   * - TT
+     - 16.8
+     - 8.0
+   * - FF
+     - 10.8
+     - 8.7
+
+The figures are from the 1.0 final block, with zero input transition and
+the driving cell taken out of the constraints. The writer has no setting
+for such arcs, so the views of 1.1 carry the same shortfall unless the
+1.1 read-back says otherwise.
 
 Pins
 ----
