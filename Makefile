@@ -340,3 +340,4 @@ include scripts/margin.mk
 include flow/signoff.mk
 include flow/function_eco.mk
 include flow/handoff_eco.mk
+include flow/eco_layout.mk

@@ -1,25 +1,31 @@
-.PHONY: signoff
+.PHONY: signoff signoff-base signoff-eco
 
-# The whole level from a clean checkout: GDS, hand-off views, the sign-off
-# command and the project's own checks on the final layout. Every item runs,
-# whatever failed before it. The level is signed off only when the command
-# prints SIGNOFF PASS and every project check passes: SIGNOFF OPEN fails
-# the item and lists the pending rows, and the target then ends with a
-# non-zero status and "not signed off".
+# Both releases from a clean checkout: the 1.0 layout and the 1.1 ECO on it,
+# their hand-off views, the sign-off command with each configuration and the
+# project's own checks. Every item runs, whatever failed before it. A level
+# is signed off only when the command prints SIGNOFF PASS and every project
+# check passes: SIGNOFF OPEN fails the item and lists the pending rows. The
+# target ends with "signed off" only when both levels are.
 SIGNOFF_OUT ?= $(BUILD)/signoff/nbe
 SIGNOFF_LOGS ?= $(BUILD)/signoff-logs
 SIGNOFF_FLAGS ?=
 SIGNOFF_CHECKS = clock-report path-report stall-slack sram-margin slvt-share check-routed equiv scan-shift reset-x \
 	bench bench-four-state
+ECO_SIGNOFF_OUT ?= $(BUILD)/signoff/nbe_eco
+ECO_SIGNOFF_LOGS ?= $(BUILD)/eco/signoff-logs
+ECO_SIGNOFF_CHECKS = eco-lef-check $(addprefix eco-,$(ECO_LAYOUT_CHECKS) $(ECO_NETLIST_CHECKS) reset-x) \
+	eco-bench eco-bench-four-state
 
-signoff: $(RESULTS)/6_final.gds
-	@mkdir -p $(SIGNOFF_LOGS)
-	@passed=0; failed=0; \
-	for item in handoff command $(SIGNOFF_CHECKS); do \
-		log=$(SIGNOFF_LOGS)/$$item.log; \
+# items of one level: $(1) title, $(2) configuration, $(3) its output folder,
+# $(4) hand-off target, $(5) project checks, $(6) log folder
+SIGNOFF_LEVEL = mkdir -p $(6); \
+	passed=0; failed=0; \
+	echo "== $(1)"; \
+	for item in handoff command $(5); do \
+		log=$(6)/$$item.log; \
 		case $$item in \
-		handoff) $(MAKE) --no-print-directory handoff-views ;; \
-		command) signoff run signoff/nbe.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) ;; \
+		handoff) $(MAKE) --no-print-directory $(4) ;; \
+		command) signoff run $(2) --out $(3) $(SIGNOFF_FLAGS) ;; \
 		equiv|scan-shift) $(MAKE) --no-print-directory $$item CHECK_DEF=$(RESULTS)/6_final.def ;; \
 		*) $(MAKE) --no-print-directory $$item ;; \
 		esac > $$log 2>&1; \
@@ -40,7 +46,7 @@ signoff: $(RESULTS)/6_final.gds
 			echo "FAIL  $$item  (exit $$status, log in $$log)"; \
 		elif [ $$verdict = OPEN ]; then \
 			echo "OPEN  $$item  (pending rows below, log in $$log)"; \
-			cat signoff/pending tb/pending 2>/dev/null | grep -v '^ *\(#\|$$\)' | sed 's/^/      pending: /' \
+			cat signoff/pending tb/pending 2>/dev/null | grep -v '^ *\(\#\|$$\)' | sed 's/^/      pending: /' \
 				| grep . || echo "      pending: no row in signoff/pending or tb/pending"; \
 		else \
 			passed=$$((passed + 1)); \
@@ -52,5 +58,17 @@ signoff: $(RESULTS)/6_final.gds
 			tail -5 $$log; \
 		fi | sed 's/^/      /'; \
 	done; \
-	echo "signoff: $$passed passed, $$failed failed"; \
-	if [ $$failed -eq 0 ]; then echo "signoff: signed off"; else echo "signoff: not signed off"; exit 1; fi
+	echo "$(1): $$passed passed, $$failed failed"; \
+	if [ $$failed -eq 0 ]; then echo "$(1): signed off"; else echo "$(1): not signed off"; false; fi
+
+signoff-base: $(RESULTS)/6_final.gds
+	@$(call SIGNOFF_LEVEL,release 1.0,signoff/nbe.toml,$(SIGNOFF_OUT),handoff-views,$(SIGNOFF_CHECKS),$(SIGNOFF_LOGS))
+
+signoff-eco: $(ECO_RESULTS)/6_final.gds
+	@$(call SIGNOFF_LEVEL,release 1.1,signoff/nbe_eco.toml,$(ECO_SIGNOFF_OUT),eco-handoff-views,$(ECO_SIGNOFF_CHECKS),$(ECO_SIGNOFF_LOGS))
+
+signoff: $(RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-base || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	if [ $$status -eq 0 ]; then echo "signoff: signed off"; else echo "signoff: not signed off"; exit 1; fi
