@@ -341,3 +341,4 @@ include flow/signoff.mk
 include flow/function_eco.mk
 include flow/handoff_eco.mk
 include flow/eco_layout.mk
+include tb/eco_bench.mk

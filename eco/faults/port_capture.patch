@@ -1,0 +1,22 @@
+deliberate test bug
+diff -ruN a/rtl/nbe_j_scatter.sv b/rtl/nbe_j_scatter.sv
+--- a/rtl/nbe_j_scatter.sv
++++ b/rtl/nbe_j_scatter.sv
+@@ -261,7 +261,7 @@
+   logic saturation_report;
+   logic saturation_capture;
+ 
+-  assign saturation_capture = drain_read && drain_word == 10'd1023;
++  assign saturation_capture = force_valid && force_ready && force_data[127];
+ 
+   always_ff @(posedge clk) begin
+     if (rst) begin
+@@ -343,7 +343,7 @@
+     end
+   end
+ 
+-  assign force_data = {head_word[120], head_saturated, 6'd0, head_word[119:0]};
++  assign force_data = {head_word[120], head_word[120] && saturation_seen, 6'd0, head_word[119:0]};
+ 
+   // credits for the queue and the read in flight
+   always_ff @(posedge clk) begin
