@@ -54,7 +54,7 @@ set lane_registers {
   interpolate.sum_s6 6 interpolate.carry_s6 6
   interpolate.result_s7 7
   combination_sum_s8 8 combination_carry_s8 8
-  scalar_s9 9
+  scalar_s9 9 scalar_saturated_s9 9
   component.sum_s10 10 component.carry_s10 10
   component.force_s11 11
 }
