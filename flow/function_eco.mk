@@ -44,3 +44,11 @@ $(addprefix eco-,$(ECO_NETLIST_CHECKS)): eco-%: $(ECO_RESULTS)/6_final.gds
 
 eco-reset-x: $(ECO_SRC)/applied
 	@$(MAKE) --no-print-directory reset-x RTL_FILES="$(ECO_RTL_FILES)" CHECK_DIR=$(ECO_CHECK_DIR)
+
+# placement picture with the ECO's cells in red
+.PHONY: eco-picture
+
+eco-picture: $(ECO_RESULTS)/6_final.gds
+	python3 scripts/eco_picture.py $(ECO_RESULTS)/6_final.def $(ECO_REPORTS)/eco_added.png \
+		--lef "$(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef" \
+		$(foreach macro,$(SRAM_MACROS),--lef $(PLATFORM_DIR)/lef/$(macro).lef) --added '*eco_*' --added '*saturat*'
