@@ -17,7 +17,19 @@ diff -ruN a/model/cases.py b/model/cases.py
  
  
  def entries_to_slots(entries):
-@@ -385,8 +387,10 @@
+@@ -352,8 +354,9 @@
+     entries.append((3, 7, 0xFFFF))
+     beats += whole_list(entries) + nbe.drain() + nbe.drain()
+     notes = [f"{len(entries)} one-entry i lists (c, c + 1) and (3, 7), so every force word is nonzero",
+-             "a second drain follows at once and returns zero words"]
+-    return Case("drain", [beats], notes, distinct=True)
++             "a second drain follows at once and returns zero words",
++             "segment 1 ends with saturating entries and two drains back to back, reporting set and clear"]
++    return Case("drain", [beats, saturation.drain_saturation()], notes, distinct=True, saturating=(1,))
+ 
+ 
+ # steps
+@@ -385,8 +388,10 @@
      beats += nbe.drain()
      notes = ["step 1 reloads clusters 40 and 60 between lists that start on them",
               "step 2 starts with a 256-beat coordinate load behind the first drain",
@@ -30,7 +42,7 @@ diff -ruN a/model/cases.py b/model/cases.py
  
  
  # edge cases of the packet rules and the arithmetic
-@@ -543,8 +547,11 @@
+@@ -543,8 +548,11 @@
  
  def edges_case():
      rng = random.Random(6001)
@@ -44,7 +56,7 @@ diff -ruN a/model/cases.py b/model/cases.py
  
  
  # reset between segments
-@@ -577,12 +584,16 @@
+@@ -577,12 +585,16 @@
      entries = [(rng.randrange(nbe.CLUSTERS), rng.randrange(nbe.CLUSTERS), full_or_random_mask(rng))
                 for _ in range(150)]
      segments.append(beats + split_packets(rng, entries) + nbe.drain())
@@ -62,7 +74,7 @@ diff -ruN a/model/cases.py b/model/cases.py
      return Case("reset", segments, notes)
  
  
-@@ -625,6 +636,8 @@
+@@ -625,6 +637,8 @@
  
  def check_distinct(case):
      for index, beats in enumerate(case.segments):
@@ -71,7 +83,7 @@ diff -ruN a/model/cases.py b/model/cases.py
          engine = nbe.Engine()
          forces = {}
  
-@@ -649,11 +662,12 @@
+@@ -649,11 +663,12 @@
      entries: int
      inside: int
      saturated: int
@@ -85,7 +97,7 @@ diff -ruN a/model/cases.py b/model/cases.py
      for beats in case.segments:
          engine = nbe.Engine()
          words = engine.run(beats)
-@@ -661,9 +675,10 @@
+@@ -661,9 +676,10 @@
          entries += engine.entries
          inside += engine.pairs_inside
          saturated += engine.pairs_saturated
@@ -97,7 +109,7 @@ diff -ruN a/model/cases.py b/model/cases.py
  
  
  def write_case(result, directory):
-@@ -681,7 +696,8 @@
+@@ -681,7 +697,8 @@
               f"beats = {beats}",
               f"expected force words = {words}",
               f"entries evaluated = {result.entries}",
@@ -107,7 +119,7 @@ diff -ruN a/model/cases.py b/model/cases.py
      (folder / "notes.txt").write_text("\n".join(lines + case.notes) + "\n")
      return beats, words
  
-@@ -720,7 +736,7 @@
+@@ -720,7 +737,7 @@
      engine.pair_hook = hook
      words = engine.run(box.setup_beats() + whole_list(box.entries) + nbe.drain())
      for atom, word in enumerate(words):
@@ -249,7 +261,7 @@ diff -ruN a/model/release_diff.py b/model/release_diff.py
 diff -ruN a/model/saturation.py b/model/saturation.py
 --- a/model/saturation.py
 +++ b/model/saturation.py
-@@ -0,0 +1,245 @@
+@@ -0,0 +1,291 @@
 +import random
 +
 +from model import nbe_model as nbe
@@ -445,10 +457,10 @@ diff -ruN a/model/saturation.py b/model/saturation.py
 +    rng = random.Random(5101)
 +    world = World(rng, 100, 32)
 +    beats = world.setup()
-+    lead = 12
++    leading = 12
 +    beats += whole_list(world.cold_entries(40)) + nbe.drain()
-+    beats += whole_list(world.hot_entries(lead) + world.cold_entries(30)) + nbe.drain()
-+    beats += whole_list(world.hot_entries(lead // 3) + world.cold_entries(10)) + nbe.drain()
++    beats += whole_list(world.hot_entries(leading) + world.cold_entries(30)) + nbe.drain()
++    beats += whole_list(world.hot_entries(leading // 3) + world.cold_entries(10)) + nbe.drain()
 +    beats += whole_list(world.cold_entries(40)) + nbe.drain()
 +    beats += nbe.drain()
 +    expect_reports(beats, [False, True, True, False, False], "steps saturation segment")
@@ -495,18 +507,65 @@ diff -ruN a/model/saturation.py b/model/saturation.py
 +        beats += nbe.drain()
 +    expect_reports(beats, BURST_PATTERN, "stall-burst saturation segment")
 +    return beats
++
++
++# stall burst: a list in which every pair saturates, cut by a reset with the
++# front end held, then a drain alone
++
++HELD_CHARGES = (1536, 1024)
++HELD_K_EXCL = 5592405
++HELD_FIRST = 128
++HELD_CLUSTERS = 8
++
++
++def held_reset_saturation():
++    # qq * k_excl = (2^24 - 1) * 2^19, the tie that rounds up to 2^23, so
++    # every exclusion pair saturates wherever its atoms lie
++    rng = random.Random(9201)
++    i_ids = [HELD_FIRST + k for k in range(HELD_CLUSTERS)]
++    j_ids = [HELD_FIRST + HELD_CLUSTERS + k for k in range(HELD_CLUSTERS)]
++    clusters = [tuple(place(rng.getrandbits(32), rng.getrandbits(32), rng.getrandbits(32), charge)
++                      for _ in range(nbe.SLOTS))
++                for charge in [HELD_CHARGES[0]] * HELD_CLUSTERS + [HELD_CHARGES[1]] * HELD_CLUSTERS]
++    entries = [(i, j, 0x0000) for i in i_ids for j in j_ids]
++
++    cut = nbe.table_write(0, world_table(rng))
++    cut += nbe.coordinate_load(HELD_FIRST, clusters)
++    cut += nbe.constants(nbe.MASK32, HELD_K_EXCL, SATURATION_SHIFT)
++    cut += whole_list(entries)
++    engine = nbe.Engine()
++    engine.run(cut)
++    if engine.pairs_saturated != nbe.SLOTS * nbe.SLOTS * len(entries):
++        raise AssertionError(f"held reset segment: {engine.pairs_saturated} of "
++                             f"{nbe.SLOTS * nbe.SLOTS * len(entries)} pairs saturate")
++
++    after = nbe.drain()
++    expect_reports(after, [False], "held reset drain")
++    return [cut, after]
++
++
++# drain: two drains back to back behind saturating entries
++
++def drain_saturation():
++    rng = random.Random(4101)
++    world = World(rng, 0, 16)
++    beats = world.setup()
++    beats += whole_list(world.cold_entries(30) + world.hot_entries(8)) + nbe.drain() + nbe.drain()
++    expect_reports(beats, [True, False], "drain saturation segment")
++    return beats
 diff -ruN a/model/stall_burst.py b/model/stall_burst.py
 --- a/model/stall_burst.py
 +++ b/model/stall_burst.py
-@@ -3,6 +3,7 @@
+@@ -3,6 +3,8 @@
  from model import nbe_model as nbe
  from model.cases import (Case, distinct_cluster, distinct_constants, distinct_setup, split_packets,
                           stall_entries, whole_list)
-+from model.saturation import BURST_PATTERN, stall_burst_saturation
++from model.saturation import (BURST_PATTERN, HELD_CLUSTERS, HELD_FIRST, held_reset_saturation,
++                              stall_burst_saturation)
  
  LONG_LIST = 240
  SHORT_LISTS = 12
-@@ -35,5 +36,7 @@
+@@ -35,5 +37,13 @@
      notes = [f"{len(first)} entries in one packet",
               f"{SHORT_LISTS} short packets of {short} entries, each behind a constants packet or a "
               "one-cluster coordinate load, then a drain",
@@ -514,5 +573,11 @@ diff -ruN a/model/stall_burst.py b/model/stall_burst.py
 -    return Case("stall_burst", [beats], notes, distinct=True)
 +             f"{len(second)} entries split over packets, drain",
 +             f"segment 1 has saturating runs of entries ahead of drains {[k for k, hot in enumerate(BURST_PATTERN) if hot]}"
-+             f" of {len(BURST_PATTERN)}"]
-+    return Case("stall_burst", [beats, stall_burst_saturation()], notes, distinct=True, saturating=(1,))
++             f" of {len(BURST_PATTERN)}",
++             f"segment 2 is a list of {HELD_CLUSTERS * HELD_CLUSTERS} exclusion entries, i from clusters "
++             f"{HELD_FIRST} to {HELD_FIRST + HELD_CLUSTERS - 1} and j from {HELD_FIRST + HELD_CLUSTERS} to "
++             f"{HELD_FIRST + 2 * HELD_CLUSTERS - 1}, in which every pair saturates, with no drain, so it is "
++             "always cut in mid-step",
++             "segment 3 is a drain alone (clear)"]
++    segments = [beats, stall_burst_saturation()] + held_reset_saturation()
++    return Case("stall_burst", segments, notes, distinct=True, saturating=(1, 2))

@@ -1,7 +1,17 @@
 diff -ruN a/tests/cases/README.rst b/tests/cases/README.rst
 --- a/tests/cases/README.rst
 +++ b/tests/cases/README.rst
-@@ -83,7 +83,11 @@
+@@ -76,14 +76,20 @@
+    * - ``drain``
+      - one step in which every atom receives a distinct force, ending with a
+        one-entry list (3, 7), then a drain and a second drain of zero words,
+-       run under random ``force_ready``
++       run under random ``force_ready``. A second segment ends with
++       saturating entries and two drains back to back, whose saturation
++       bits are set and clear.
+      - D2, D3
+    * - ``steps``
+      - coordinate loads between lists that start on the same i, a
         256-beat coordinate load right behind a drain, a pair list right
         behind a drain whose first entry (251, 255) adds to the drain's last
         word, three drains in one segment, run with ``force_ready`` low early
@@ -14,7 +24,7 @@ diff -ruN a/tests/cases/README.rst b/tests/cases/README.rst
       - D2, D4, D7
     * - ``edges``
       - odd and zero entry counts, beat counts below and above
-@@ -92,12 +96,16 @@
+@@ -92,12 +98,16 @@
         drains with payload, constants changed between lists, the largest
         displacement, saturation of both signs, sums wrapping modulo 2^40,
         ties of both roundings, shifts 0, 5, 16, 21, 25 and 31, ``rc2`` of 0
@@ -35,18 +45,21 @@ diff -ruN a/tests/cases/README.rst b/tests/cases/README.rst
       - D4
     * - ``fifo_full``
       - 641 entries in one packet, one or two entries an i list, the first
-@@ -111,7 +119,9 @@
+@@ -111,7 +121,12 @@
       - a 240-entry list of the ``stall`` patterns, twelve short lists each
         behind a constants packet or a one-cluster coordinate load, a drain,
         then 121 entries split over packets and a second drain, for the
 -       testbench's injected stall bursts
 +       testbench's injected stall bursts. A second segment has eight
 +       drains, five of them behind a run of saturating entries among
-+       lists with bank conflicts.
++       lists with bank conflicts. A third segment is a list of 64
++       exclusion entries in which every pair saturates and has no drain, so
++       the testbench cuts it with a reset, and a fourth is a drain alone
++       whose saturation bit is clear.
       -
     * - ``cycles``
       - six segments with the same setup and one 64-entry list each, whose
-@@ -121,11 +131,72 @@
+@@ -121,11 +136,79 @@
         the specification.
       -
  
@@ -55,7 +68,7 @@ diff -ruN a/tests/cases/README.rst b/tests/cases/README.rst
 -pair shares, so a lost, repeated or exchanged pair changes the result. The
 -generator checks this before it writes the files. In the other directed cases
 -the forces are nonzero but not checked for uniqueness.
-+In ``stall``, ``drain``, ``fifo_full`` and the first segment of
++In ``stall``, ``fifo_full`` and the first segments of ``drain`` and
 +``stall_burst`` every evaluated pair lies inside the cutoff with a nonzero,
 +unsaturated force that no other pair shares, so a lost, repeated or exchanged
 +pair changes the result. The generator checks this before it writes the
@@ -72,8 +85,9 @@ diff -ruN a/tests/cases/README.rst b/tests/cases/README.rst
 +
 +Saturation needs ``|RNE(T, 20)| >= 2^23``, so ``|T|`` near 2^43. The
 +Coulomb term reaches it alone: ``|qq|`` can be 2^22 and ``Fc`` 2^23. In the
-+saturating segments of ``steps``, ``reset`` and ``stall_burst`` every fourth
-+cluster is hot, with ``|q|`` of 1,800 to 2,047 on all four atoms. The tables
++saturating segments of ``drain``, ``steps`` and ``reset``, and in the second
++segment of ``stall_burst``, every fourth cluster is hot, with ``|q|`` of
++1,800 to 2,047 on all four atoms. The tables
 +have ``Vc`` of 2^22 to 2^22 + 2^20 with slopes of at most 2^14, and
 +``k_excl`` lies in the same range, so a pair of hot atoms has ``|T|`` of at
 +least 3.24e6 x 4.18e6 = 1.36e13 in full and in exclusion mode and always
@@ -88,6 +102,12 @@ diff -ruN a/tests/cases/README.rst b/tests/cases/README.rst
 +``Fc``. In exclusion mode ``qq * k_excl = (2^24 - 1) * 2^19`` (1,365, 1,536
 +and 4,097 x 2^10) and ``-(2^24 + 1) * 2^19`` (1,552, -1,028 and 673 x 2^13)
 +are ties that round to 2^23 and to -2^23.
++
++The third segment of ``stall_burst`` uses the first of these ties with
++``q_i = 1,536`` on every atom of clusters 128 to 135, ``q_j = 1,024`` on
++every atom of clusters 136 to 143 and ``k_excl = 5,592,405``. Its entries
++have a zero mask, so every pair is in exclusion mode and saturates wherever
++its atoms lie. The generator checks that all 1,024 pairs saturate.
 +
 +.. list-table::
 +   :header-rows: 1
@@ -124,9 +144,18 @@ diff -ruN a/tests/cases/README.rst b/tests/cases/README.rst
  
  .. list-table::
     :header-rows: 1
-@@ -161,30 +232,30 @@
+@@ -156,35 +239,35 @@
       - 2,048
-      - 256
+      - 441
+    * - ``drain``
+-     - 1
+-     - 342
+-     - 2,048
+-     - 256
++     - 2
++     - 431
++     - 4,096
++     - 294
     * - ``steps``
 -     - 1
 -     - 612
@@ -164,10 +193,10 @@ diff -ruN a/tests/cases/README.rst b/tests/cases/README.rst
 -     - 398
 -     - 2,048
 -     - 426
-+     - 2
-+     - 557
-+     - 10,240
-+     - 670
++     - 4
++     - 646
++     - 11,264
++     - 734
     * - ``cycles``
       - 6
       - 1,974
