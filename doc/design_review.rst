@@ -184,8 +184,9 @@ Concrete cases were worked through the stall, drain, backpressure,
 reset and scan behaviour and through the rounding boundaries of step 7. The
 mechanism held in every case, and the faults below are in the documents.
 Where the fix names a change of wording, it is made in the Rennesa-NBE
-specification or interface. The chain table of S5 and the integration notes
-of S6 wait for the 1.1 layout.
+specification or interface. The saturating cases were folded into the
+bench's existing runs, within its limit of twelve, rather than into a run of
+their own.
 
 .. list-table::
    :header-rows: 1
@@ -208,8 +209,10 @@ of S6 wait for the 1.1 layout.
        the last reset. Bit 126 is clear when no pair has saturated since the
        later of the two, and in particular on a drain that directly follows a
        reset or a drain with no entry between them.
-     - bench run ``test=saturation`` (drain, saturating entry, reset, empty
-       drain; and reset, saturating entry, drain)
+     - bench runs ``test=reset`` (seeds 7 and 12): a list of 64 saturating
+       entries with no drain, cut by a reset in mid-step, then a segment
+       that starts with a drain (bit 126 clear) and ends with a step of
+       saturating entries and a drain (set); run 11
    * - S2
      - ``force_ready`` low for 2,000 cycles after the read of word 1,023
        while later entries saturate. A design that ANDs
@@ -220,9 +223,11 @@ of S6 wait for the 1.1 layout.
      - Bit 126 has a flop of its own in the output register, loaded from
        ``saturation_report`` with word 1,023, so every ``force_data`` bit
        stays a flop output.
-     - bench run ``test=saturation`` (long hold at the port, later entries
-       saturating); a check of the 1.1 netlist that a flop drives every
-       ``force_data`` bit
+     - bench run ``test=steps +seed=5``: ``force_ready`` held low for 600
+       to 1,199 cycles around word 1,023 while the next list's saturating
+       entries run, bits set, set, clear; the 1.1 path report, in which
+       ``force_data[126]`` is timed from a flop of the output register;
+       run 11
    * - S3
      - Every pair saturating (exclusion, ``q_i`` = 1,536, ``q_j`` = 1,024,
        ``k_excl`` = 5,592,405) and the stall register set in the cycle of the
@@ -236,8 +241,12 @@ of S6 wait for the 1.1 layout.
      - The flags clear at every reset edge with priority over a set, and
        the text explains the cycle in which a held front end still presents
        tag E-2.
-     - stall-burst run with the stall forced in the cycle of the first reset
-       edge, then an empty drain with bit 126 clear
+     - stall-burst run (``+test=stall_burst +seed=9``): every reset after
+       the first has the stall forced in the cycle of the scatter's first
+       reset edge, segment 3 (every pair saturating, no drain) is cut there
+       and segment 4, a drain alone, must report clear;
+       ``reset_held_saturated`` 1. Outside sign-off, as the pending list
+       says
    * - S4
      - Two drains back to back with ``force_ready`` low. The text said that
        the next drain reads 1,020 words before its word 1,023. It reads
@@ -247,9 +256,10 @@ of S6 wait for the 1.1 layout.
        ``force_ready``).
      - wording
      - The argument is restated from the queue depth.
-     - bench run ``test=saturation`` (saturating entries, two drains back to
-       back with ``force_ready`` low until the second drain waits, then
-       random)
+     - bench run ``test=drain +seed=4 +backpressure``: segment 2 ends with
+       saturating entries and two drains back to back, ``force_ready`` low
+       from the first until the second waits at the parser, bits set and
+       clear; run 11
    * - S5
      - The new flops (a flag per lane, two flags and bit 126 of the output
        register in the scatter) change the flop count and the chain lengths. One
@@ -262,8 +272,9 @@ of S6 wait for the 1.1 layout.
        chains. The flop count and the chain table of the specification, the
        integration notes and the README are restated from the 1.1 chain
        order once the ECO is routed.
-     - scan shift simulation of the 1.1 netlist against its chain order,
-       and the chain table compared with it
+     - ``make eco-scan-shift`` (all eight chains of the 1.1 netlist shifted
+       in their 1.1 order); the chain table of the specification restated
+       from that order; run 11
    * - S6
      - The integration notes say that force bits 126 to 120 are constant,
        and the 1.0 views drive them from tie cells. A top level built to
@@ -277,7 +288,8 @@ of S6 wait for the 1.1 layout.
        bench compares bit 126 with the reference model and keeps the check
        on bits 125 to 120.
      - 1.1 path report with ``force_data[126]`` among the timed outputs;
-       bench run ``test=saturation``
+       every bench run compares all 128 bits of each force word; the
+       integration notes' section on release 1.1; run 11
    * - S7
      - ``q_i`` = ``q_j`` = -2,048 and ``k_excl`` = -2,097,152 give
        ``T`` = -2^43 and ``s`` = -2^23 exactly. A reading of "clipped" that
@@ -290,6 +302,8 @@ of S6 wait for the 1.1 layout.
      - The interface defines a clipped scalar as one whose ``RNE(T, 20)``
        lies outside the 24-bit range, and says that a scalar rounding
        exactly to a limit is not clipped.
-     - bench run ``test=saturation`` (exclusion and full entries at
-       ``T`` = 2^43 - 2^19 and one lower, -2^43 - 2^19 and one lower, and
-       -2^43, each followed by a drain)
+     - bench runs ``test=edges`` (seeds 6 and 10), segment 3: eight drains
+       with single pairs on the limit, among them ``RNE(T, 20)`` = 2^23 in
+       full mode and 2^23 - 1/2 in exclusion mode (set), 2^23 - 1 and -2^23
+       in full mode and -2^23 - 1/2 in exclusion mode (clear), -2^23 - 1 in
+       full mode (set); run 11
