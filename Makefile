@@ -337,8 +337,9 @@ include flow/handoff.mk
 include scripts/stall.mk
 include scripts/reports.mk
 include scripts/margin.mk
-include flow/signoff.mk
 include flow/function_eco.mk
 include flow/handoff_eco.mk
 include flow/eco_layout.mk
 include tb/eco_bench.mk
+# last, since its prerequisites name both releases' results
+include flow/signoff.mk
