@@ -585,6 +585,74 @@ The views leave out the following:
 * the scan chain order, which stands beside the final database
   (``scan_chains.txt``) and not among the views.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the saturation report: bit 126 of word 1,023 of a drain
+(Rennesa-NBE specification, section Saturation report; Rennesa-NBE
+interface, sections Drain and Contention). It was made as an ECO on the 1.0
+layout, so the outline, the pins and their order, the power grid and the
+placement of every 1.0 cell are unchanged. The figures below are from run 11 (record "Run 11: release 1.1
+ECO"), which signed off both releases.
+
+``make eco-handoff`` writes the views of 1.1 by the rules of section
+Hand-off views into ``build/eco/handoff``, with the work files in
+``build/eco/handoff-work``. The file set is that of 1.0, and
+``MANIFEST.txt`` names the commit and run. ``make eco-lef-check`` holds the
+1.1 abstract to the 1.0 abstract: the same die of 247.212 x 179.280 um, the
+same 665 pins (663 signal pins, VDD and VSS) in the same order, with the
+same direction, use, layers and shapes, and the same obstructions. A top
+built for 1.0 therefore takes the 1.1 abstract in its place.
+
+What changes for a top:
+
+* ``force_data[126]`` is the output of a flop of the scatter's output
+  register (``u_scatter.head_saturated``), loaded with word 1,023 of each
+  drain, and no longer a tie cell. It carries the same 400 ps output budget
+  as the other ``force_data`` bits. A top must not tie it off or hold it by
+  case analysis. Bits 125 to 120 stay tied low.
+* The register-to-output group has 132 timed end points instead of 131.
+  The worst setup slack of the ``force_data`` group at SS in the sign-off
+  view is +261.6 ps (1.0: +316.3 ps), and hold +104.6 ps (1.0: +103.6 ps).
+* The block has 10,938 flops. The scan chains change length and parity:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - ports
+     - flops
+     - ``scan_out`` inverted
+   * - 0
+     - ``scan_in[0]``, ``scan_out[0]``
+     - 1,368
+     - no
+   * - 1
+     - ``scan_in[1]``, ``scan_out[1]``
+     - 1,368
+     - no
+   * - 2 to 7
+     - ``scan_in[k]``, ``scan_out[k]``
+     - 1,367
+     - yes
+
+A shift simulation of the 1.1 final netlist passed through all eight
+chains in this order (``make eco-scan-shift``, run 11). The chain order
+stands beside the 1.1 final database in ``scan_chains.txt``.
+
+* The clock tree is that of 1.0 with five more sinks on existing leaves:
+  10,948 sinks, insertion 208.2 to 233.9 ps at SS with the late derate,
+  skew 57.0 ps at SS, 46.3 ps at TT and 41.5 ps at FF, as in 1.0.
+* Power of the workload at TT rises from 81.65 to 81.76 mW. Static IR drop
+  is 0.60% on VDD and 0.46% on VSS, as in 1.0.
+
+The ``in_valid`` shortfall of section Hand-off constraints holds for 1.1:
+the ECO did not touch the parser's adder, and the 1.1 read-back at SS gives
+``in_valid`` 36.7 ps more setup slack in the stand-alone view than in the
+sign-off view, against 13.5 to 29.7 ps for the other port groups (1.0: 37.7
+ps, against 14.8 to 28.7 ps). Keep the same 28, 17 and 11 ps in hand at SS,
+TT and FF.
+
 Hierarchy
 ---------
 

@@ -643,6 +643,10 @@ the insertion delay is 208 to 234 ps at SS, 161 to 184 ps at TT and 135 to
 arrival is 57.0, 46.3 and 41.5 ps. Without derates the skew is 24.6, 21.8
 and 21.6 ps.
 
+In release 1.1 the five new flops hang on leaves of the 1.0 tree in their
+own gating domains. With 10,948 sinks the figures are those of 1.0 to 0.1
+ps, apart from the skew without derates at SS, 24.5 ps (run 11).
+
 Scan
 ----
 
@@ -658,6 +662,46 @@ the chains are stitched by location after the first global placement. The
 it holds an odd number of flops, which is the case for chains 1, 3, 4, 6 and
 7. The clock gates' test enables are all on ``scan_en``, so every flop
 shifts.
+
+From release 1.1 the block has 10,938 flops: the ECO adds the stage 9 flag of
+each lane, ``saturation_seen`` and ``saturation_report`` in the scatter and
+the flop of bit 126 in its output register, all scan flops stitched into the
+existing chains by location. Chains 0 and 1 then hold 1,368 flops and do not
+invert, and chains 2 to 7 hold 1,367 and invert.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - flops in 1.0
+     - inverts in 1.0
+     - flops in 1.1
+     - inverts in 1.1
+   * - 0
+     - 1,366
+     - no
+     - 1,368
+     - no
+   * - 1
+     - 1,367
+     - yes
+     - 1,368
+     - no
+   * - 2
+     - 1,366
+     - no
+     - 1,367
+     - yes
+   * - 3, 4, 6, 7
+     - 1,367
+     - yes
+     - 1,367
+     - yes
+   * - 5
+     - 1,366
+     - no
+     - 1,367
+     - yes
 
 Ports and budgets
 -----------------
@@ -719,6 +763,13 @@ run 02). A lane is about 16,800 placed cells, so one lane would place about
 cells of the statement of work. Hold repair after the tree adds about 4,900
 buffers, most of them at SRAM inputs, and the routed block has 62,629 cells
 (run 09, fill, decap, taps and SRAMs aside), of which 10.3% are SLVT.
+
+Release 1.1 (run 11): synthesis of the patched RTL counts 51,199 cells and
+10,938 flops. The ECO copies the fan-in cones of the five new flops and of
+``force_data[126]``, 561 cells, into the 1.0 layout, its post-route repair
+adds one buffer, and it removes the tie cell that drove
+``force_data[126]``. The routed 1.1 block has 63,190 cells, of which 10.5%
+are SLVT.
 
 .. list-table::
    :header-rows: 1

@@ -119,9 +119,19 @@ SRAMs' typical-only views are estimates.
      - 0
      - 9,635
      - "Run 10: release 1.0"
+   * - 11
+     - work tree on ef8808b
+     - make signoff in the work tree, recorded: 1.0 and the 1.1 ECO
+     - +24.1 (1.0), +19.3 (1.1)
+     - 0
+     - +9.9 (FF), both
+     - 0
+     - 0
+     - 9,635 (1.0), 9,695 (1.1)
+     - "Run 11: release 1.1 ECO"
 
 Runs 03 to 05 are estimated after the tree, with propagated clocks at SS and
-FF together. Runs 06 to 10 are sign-off's readings with extracted parasitics.
+FF together. Runs 06 to 11 are sign-off's readings with extracted parasitics.
 
 ``nbe_placed.png`` shows run 02: the coordinate SRAMs in the north corners,
 the pair FIFO between the inbound pins, and the tables and accumulator banks
@@ -129,3 +139,6 @@ along the south edge.
 
 ``nbe_routed.png`` shows run 07, routed and filled. Runs 08 to 10 built the
 same layout.
+
+``nbe_eco_added.png`` shows run 11's 1.1 block with the 561 cells that the
+ECO copied into the 1.0 layout in red.

@@ -13,3 +13,17 @@ nbe,setup_slack_ns,0.024148
 nbe,synth_cells,50868
 nbe,timed_endpoints,47368
 nbe,wire_length_um,530707
+nbe_eco,bench_cycles,11920
+nbe_eco,bench_sustained_pct,99.69
+nbe_eco,cell_area_um2,9695.44
+nbe_eco,core_area_um2,42496.4
+nbe_eco,die_area_um2,44320.2
+nbe_eco,excepted_endpoints,0
+nbe_eco,exceptions,2
+nbe_eco,hold_slack_ns,0.009854
+nbe_eco,period_ns,1
+nbe_eco,power_mw,81.7634
+nbe_eco,setup_slack_ns,0.01934
+nbe_eco,synth_cells,51199
+nbe_eco,timed_endpoints,47390
+nbe_eco,wire_length_um,533322
