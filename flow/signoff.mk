@@ -64,10 +64,12 @@ SIGNOFF_LEVEL = mkdir -p $(6); \
 signoff-base: $(RESULTS)/6_final.gds
 	@$(call SIGNOFF_LEVEL,release 1.0,signoff/nbe.toml,$(SIGNOFF_OUT),handoff-views,$(SIGNOFF_CHECKS),$(SIGNOFF_LOGS))
 
-signoff-eco: $(ECO_RESULTS)/6_final.gds
+# The 1.1 configuration's bench reads the cases of the patched model, which
+# a clean checkout does not have until they are generated.
+signoff-eco: $(ECO_RESULTS)/6_final.gds $(ECO_CASES)/generated
 	@$(call SIGNOFF_LEVEL,release 1.1,signoff/nbe_eco.toml,$(ECO_SIGNOFF_OUT),eco-handoff-views,$(ECO_SIGNOFF_CHECKS),$(ECO_SIGNOFF_LOGS))
 
-signoff: $(RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds
+signoff: $(RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds $(ECO_CASES)/generated
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-base || status=1; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
