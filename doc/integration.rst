@@ -593,7 +593,9 @@ Release 1.1 adds the saturation report: bit 126 of word 1,023 of a drain
 interface, sections Drain and Contention). It was made as an ECO on the 1.0
 layout, so the outline, the pins and their order, the power grid and the
 placement of every 1.0 cell are unchanged. The figures below are from run 11 (record "Run 11: release 1.1
-ECO"), which signed off both releases.
+ECO"), which signed off both releases. The views of release 1.1 come from
+run 13, a clean checkout of commit 2d01f8c that built the same final layout
+and gave the same sign-off figures.
 
 ``make eco-handoff`` writes the views of 1.1 by the rules of section
 Hand-off views into ``build/eco/handoff``, with the work files in

@@ -129,9 +129,29 @@ SRAMs' typical-only views are estimates.
      - 0
      - 9,635 (1.0), 9,695 (1.1)
      - "Run 11: release 1.1 ECO"
+   * - 12
+     - d1f59b9
+     - make signoff, clean checkout: 1.0 signed off, 1.1 not (no cases)
+     - +24.1 (1.0), +19.3 (1.1)
+     - 0
+     - +9.9 (FF), both
+     - 0
+     - 0
+     - 9,635 (1.0), 9,695 (1.1)
+     - "Runs 12 and 13: release 1.1"
+   * - 13
+     - 2d01f8c
+     - make signoff, clean checkout, both signed off: release 1.1
+     - +24.1 (1.0), +19.3 (1.1)
+     - 0
+     - +9.9 (FF), both
+     - 0
+     - 0
+     - 9,635 (1.0), 9,695 (1.1)
+     - "Runs 12 and 13: release 1.1"
 
 Runs 03 to 05 are estimated after the tree, with propagated clocks at SS and
-FF together. Runs 06 to 11 are sign-off's readings with extracted parasitics.
+FF together. Runs 06 to 13 are sign-off's readings with extracted parasitics.
 
 ``nbe_placed.png`` shows run 02: the coordinate SRAMs in the north corners,
 the pair FIFO between the inbound pins, and the tables and accumulator banks
