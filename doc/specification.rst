@@ -598,6 +598,12 @@ returns the word stored before a write in the same cycle, and the output
 after a cycle with the enable low is unknown. No logic relies on an SRAM
 output after such a cycle.
 
+From release 1.2 each macro's clock passes through a clock gate that its
+enable opens (section SRAM clock gating). Outside scan shift a macro then
+sees no edge in a cycle without an access, and its output keeps the word
+last read where 1.0 and 1.1 made it unknown. Because no logic reads it after
+such a cycle, the ports cannot tell the two apart.
+
 A FIFO word holds one entry in bits ``[31:0]`` and, in bit 32, an end marker
 that the parser writes for every barrier packet. Bits ``[63:33]`` are zero.
 
@@ -646,6 +652,82 @@ and 21.6 ps.
 In release 1.1 the five new flops hang on leaves of the 1.0 tree in their
 own gating domains. With 10,948 sinks the figures are those of 1.0 to 0.1
 ps, apart from the skew without derates at SS, 24.5 ps (run 11).
+
+SRAM clock gating
+-----------------
+
+In releases 1.0 and 1.1 every SRAM clock pin sees every edge of ``clk``.
+The macros' views charge about 2.69 mW for each clock pin at 1 GHz whether
+or not the enable is high, so the ten pins draw 26.9 mW of the 81.65 mW
+that the sign-off reports for 1.0 on the water-box workload, although the
+macros are accessed in only 10.6% to 53% of its cycles. Release 1.2 puts a
+clock gate in front of each SRAM clock pin, inside the SRAM wrapper and
+behind ``nbe_clock_gate``. Its enable is the signal that already drives the
+macro's enable pin, which stays connected, so a macro is clocked in exactly
+the cycles in which it is accessed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - macro pin
+     - enable
+     - cycles with an edge on the workload
+   * - ``u_coord0.u_sram_clock_gate``, ``u_coord1.u_sram_clock_gate``
+     - ``clk``
+     - ``ce`` from the cluster buffer
+     - 12.8%
+   * - ``u_table0.u_sram_clock_gate``, ``u_table1.u_sram_clock_gate``
+     - ``clk``
+     - ``ce`` from the lane
+     - 53%
+   * - ``u_jacc0.u_sram_clock_gate`` to ``u_jacc3.u_sram_clock_gate``
+     - ``clk``
+     - ``ce`` from the scatter
+     - 27.8%
+   * - ``u_pairfifo.u_write_clock_gate``
+     - ``wclk``
+     - ``wen`` from the sequencer
+     - 10.6%
+   * - ``u_pairfifo.u_read_clock_gate``
+     - ``rclk``
+     - ``ren`` from the sequencer
+     - 10.6%
+
+At these duties the gates save about 19.8 mW on the same views, which brings
+the block to about 62 mW against the goal of 66 mW. The rest of the margin
+covers the gates themselves and the estimate, since every SRAM figure rests
+on typical-only views.
+
+A held unit repeats its read with the enable high (section Reads under a
+stall), so a stalled read still gets its edge. The FIFO's two gates take the
+same clock, so a write and a read in one cycle still share an edge. Reset
+does not touch the gates: with every enable low during reset the SRAM clocks
+stop, and the first access after it opens its gate for that cycle.
+
+The gates cost the following, each measured on the routed 1.2 block and
+given in the run records.
+
+- Stall path. A held unit's SRAM enable is a select of its stall copy, so it
+  lies in the distribution half of the stall path. It now ends at the gate's
+  enable, which is captured at the gate's clock pin, one gate delay before
+  the macro's clock pin, against the latch's setup instead of the macro's.
+  The stall report counts these enables as a class of their own.
+- SRAM hold. The macro's clock pin is reached one gate delay after the
+  gate's input, as it was one buffer delay after the buffer's in 1.0, so
+  hold at the macro's inputs is repaired as before. The SRAM margin is
+  measured again with the macros' hold times scaled as well.
+- Scan. The gates' test enables are on ``scan_en``, like every other clock
+  gate, so in mode ``shift`` every SRAM clock runs as in 1.1. The gates are
+  not scan cells, and the chains keep their flops. In capture the gates
+  follow the enables that the chains have loaded.
+- Insertion and skew. Each gate stands where 1.0 placed the buffer beside
+  the pin, and the tree balances the gate's clock input like a flop's. The
+  targets of 350 ps and 80 ps apply with the gates and the SRAM pins
+  included, at every corner.
+
+Release 1.2 is a new implementation through the whole flow with the outline,
+the pins and their order, and the SRAM places of 1.0.
 
 Scan
 ----
@@ -907,3 +989,12 @@ Changes
        as an ECO on the 1.0 layout.
      - saturation in step 7 was silent, so a host could not tell that a
        time step had clipped a force
+   * - 1.2
+     - each SRAM clock pin behind a clock gate opened by the macro's own
+       enable, with its test enable on ``scan_en`` (section SRAM clock
+       gating); an SRAM's output holds in a cycle without an access where
+       it was unknown. A new implementation with the outline, pins and SRAM
+       places of 1.0.
+     - the SRAM clock pins drew 26.9 of the block's 81.65 mW on the
+       workload at every edge, whatever the enable, against a goal of
+       66 mW
