@@ -23,8 +23,14 @@ corner_libs = $(filter-out %_250407.lib.gz,$(foreach vt,LVT RVT SLVT,$(foreach g
 SLOW_LIBS := $(call corner_libs,SS)
 TIMING_ENV = LIBS="$(SLOW_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR)
 
+# The flow's configuration, and the files whose content decides each stage.
+# Release 1.2 passes its own, which includes 1.0's.
+FLOW_CONFIG ?= flow/config.mk
+FLOW_CONFIG_FILES ?= $(FLOW_CONFIG)
+CTS_SCRIPTS ?= flow/clock_trunk.tcl
+
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(REPO_DIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(THREADS)
+	DESIGN_CONFIG=$(REPO_DIR)/$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) NUM_CORES=$(THREADS)
 
 # one DEF for each stage, for tools that can't read the layout database
 SAVE_DEF = for stage in $(1); do \
@@ -58,7 +64,7 @@ $(SYNTH_DIR)/nbe.v: $(STAMPS)/synth
 synth: $(SYNTH_DIR)/nbe.v
 
 # floorplan: outline, scan flops, macros, pins, taps, grid
-FLOORPLAN_INPUTS = $(SYNTH_DIR)/nbe.v constraints/nbe_func.sdc flow/config.mk tools/tools.mk \
+FLOORPLAN_INPUTS = $(SYNTH_DIR)/nbe.v constraints/nbe_func.sdc $(FLOW_CONFIG_FILES) tools/tools.mk \
 	flow/outline.tcl flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl
 
 $(STAMPS)/floorplan: $(SYNTH_DIR)/nbe.v FORCE
@@ -78,7 +84,7 @@ floorplan: $(RESULTS)/2_floorplan.def
 
 # placement: a first placement orders the scan chains, then the timing-driven one
 $(STAMPS)/globalplace: $(RESULTS)/2_floorplan.def FORCE
-	@scripts/stamp.sh $@ $(THREADS) -- $(RESULTS)/2_floorplan.def flow/scan_stitch.tcl flow/config.mk
+	@scripts/stamp.sh $@ $(THREADS) -- $(RESULTS)/2_floorplan.def flow/scan_stitch.tcl $(FLOW_CONFIG_FILES)
 
 $(RESULTS)/3_3_place_gp.def: $(STAMPS)/globalplace
 	rm -f $(RESULTS)/3_* $(RESULTS)/scan_chains.txt $(LOGS)/3_* $(REPORTS)/3_*
@@ -88,14 +94,14 @@ $(RESULTS)/3_3_place_gp.def: $(STAMPS)/globalplace
 	@$(call SAVE_DEF,3_1_place_gp_skip_io 3_3_place_gp)
 
 $(STAMPS)/resize: $(RESULTS)/3_3_place_gp.def FORCE
-	@scripts/stamp.sh $@ $(THREADS) -- $(RESULTS)/3_3_place_gp.def flow/config.mk flow/repair_timing.tcl
+	@scripts/stamp.sh $@ $(THREADS) -- $(RESULTS)/3_3_place_gp.def $(FLOW_CONFIG_FILES) flow/repair_timing.tcl
 
 $(RESULTS)/3_4_place_resized.def: $(STAMPS)/resize
 	$(ORFS) do-3_4_place_resized > $(LOGS)/resize.log 2>&1 || { tail -30 $(LOGS)/resize.log; exit 1; }
 	@$(call SAVE_DEF,3_4_place_resized)
 
 $(STAMPS)/detailplace: $(RESULTS)/3_4_place_resized.def FORCE
-	@scripts/stamp.sh $@ $(THREADS) -- $(RESULTS)/3_4_place_resized.def flow/config.mk
+	@scripts/stamp.sh $@ $(THREADS) -- $(RESULTS)/3_4_place_resized.def $(FLOW_CONFIG_FILES)
 
 $(RESULTS)/3_5_place_dp.def: $(STAMPS)/detailplace
 	$(ORFS) do-3_5_place_dp do-3_place do-3_place.sdc > $(LOGS)/detailplace.log 2>&1 || \
@@ -108,7 +114,7 @@ detailplace place: $(RESULTS)/3_5_place_dp.def
 
 # clock tree, from the detailed placement
 $(STAMPS)/cts: $(RESULTS)/3_5_place_dp.def FORCE
-	@scripts/stamp.sh $@ $(THREADS) -- $(RESULTS)/3_5_place_dp.def flow/config.mk flow/clock_trunk.tcl \
+	@scripts/stamp.sh $@ $(THREADS) -- $(RESULTS)/3_5_place_dp.def $(FLOW_CONFIG_FILES) $(CTS_SCRIPTS) \
 		flow/clock_finish.tcl constraints/nbe_func.sdc
 
 $(RESULTS)/4_cts.def: $(STAMPS)/cts
@@ -121,7 +127,7 @@ cts: $(RESULTS)/4_cts.def
 
 # global route, judged before the detailed route starts
 $(STAMPS)/groute: $(RESULTS)/4_cts.def FORCE
-	@scripts/stamp.sh $@ $(THREADS) -- $(RESULTS)/4_cts.def flow/config.mk
+	@scripts/stamp.sh $@ $(THREADS) -- $(RESULTS)/4_cts.def $(FLOW_CONFIG_FILES)
 
 $(RESULTS)/5_1_grt.def: $(STAMPS)/groute
 	rm -f $(RESULTS)/5_* $(LOGS)/5_* $(REPORTS)/5_*
@@ -132,7 +138,7 @@ groute: $(RESULTS)/5_1_grt.def
 
 # detailed route and fill
 $(STAMPS)/route: $(RESULTS)/5_1_grt.def FORCE
-	@scripts/stamp.sh $@ $(THREADS) -- $(RESULTS)/5_1_grt.def flow/config.mk
+	@scripts/stamp.sh $@ $(THREADS) -- $(RESULTS)/5_1_grt.def $(FLOW_CONFIG_FILES)
 
 $(RESULTS)/5_route.def: $(STAMPS)/route
 	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(LOGS)/5_2_* $(LOGS)/5_3_*
@@ -146,7 +152,7 @@ route: $(RESULTS)/5_route.def
 # The platform sets no metal fill, so the flow's fill step would only copy the
 # routed block: the ECO's database is copied in its place.
 $(STAMPS)/final: $(RESULTS)/5_4_eco.def FORCE
-	@scripts/stamp.sh $@ $(THREADS) -- $(RESULTS)/5_4_eco.def flow/config.mk
+	@scripts/stamp.sh $@ $(THREADS) -- $(RESULTS)/5_4_eco.def $(FLOW_CONFIG_FILES)
 
 $(RESULTS)/6_final.gds: $(STAMPS)/final
 	rm -f $(RESULTS)/6_* $(LOGS)/6_* $(REPORTS)/6_*
@@ -217,8 +223,10 @@ check-routed-fault: $(RESULTS)/6_final.gds
 
 # Sign-off's static IR is fed where the top level's M8 straps cross the M7
 # straps; the points in signoff/nbe.toml are written from the final DEF.
+POWER_TOML ?= signoff/nbe.toml
+
 power-sources: $(RESULTS)/6_final.gds
-	python3 scripts/power_sources.py $(RESULTS)/6_final.def --toml signoff/nbe.toml
+	python3 scripts/power_sources.py $(RESULTS)/6_final.def --toml $(POWER_TOML)
 
 # Checks of the placed block. Cells of a global placement still overlap the
 # halos until they are legalized, so the checks read the detailed placement.
@@ -341,5 +349,7 @@ include flow/function_eco.mk
 include flow/handoff_eco.mk
 include flow/eco_layout.mk
 include tb/eco_bench.mk
+include flow/lp.mk
+include lp/bench.mk
 # last, since its prerequisites name both releases' results
 include flow/signoff.mk
