@@ -345,6 +345,7 @@ include flow/handoff.mk
 include scripts/stall.mk
 include scripts/reports.mk
 include scripts/margin.mk
+include scripts/power.mk
 include flow/function_eco.mk
 include flow/handoff_eco.mk
 include flow/eco_layout.mk
