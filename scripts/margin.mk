@@ -1,8 +1,9 @@
 .PHONY: sram-margin sram-margin-fault
 
 # How far the SRAMs' clock-to-output delay and setup time can grow before SS
-# setup fails, and how far their clock-to-output delay can shrink before FF
-# hold fails, on the final block in mode func.
+# setup fails, and how far their clock-to-output delay can shrink, with their
+# hold time growing by the same factor, before FF hold fails, on the final
+# block in mode func.
 MARGIN_LOGS ?= $(LOGS)
 SRAM_MARGIN = mkdir -p $(MARGIN_LOGS); status=0; $(foreach corner,SS FF, \
 	CORNER=$(corner) CHECK=$(if $(filter SS,$(corner)),setup,hold) LIBS="$(call corner_libs,$(corner))" \

@@ -154,8 +154,9 @@ foreach macro [lsort -unique $types] {
       $delay_derate($macro) $check_derate($macro)]
   } else {
     set delay_derate($macro) [measure $out_pin($macro) {-early -cell_delay} arrival_at 0.5 1.0]
-    puts [format "sram %s %s: %s as the SDC derates it, clock-to-output x%.3f" $corner $check $macro \
-      $delay_derate($macro)]
+    set check_derate($macro) [measure $in_pin($macro) {-early -cell_check} required_at 1.0 2.0]
+    puts [format "sram %s %s: %s as the SDC derates it, clock-to-output x%.3f, hold x%.3f" $corner $check $macro \
+      $delay_derate($macro) $check_derate($macro)]
   }
 }
 
@@ -168,6 +169,7 @@ proc apply {scale} {
       set_timing_derate -late [expr {$scale * $::check_derate($macro)}] -cell_check $cell
     } else {
       set_timing_derate -early [expr {$scale * $::delay_derate($macro)}] -cell_delay $cell
+      set_timing_derate -early [expr {$::check_derate($macro) / $scale}] -cell_check $cell
     }
   }
   return [design_worst]
@@ -184,8 +186,8 @@ if {$slack < 0} {
 }
 puts [format "sram %s %s: design WNS %+.1f ps at the SDC's derate, worst %s" $corner $check $slack [path_name $path]]
 
-# Setup: the largest scale that still closes. Hold: the smallest, with the
-# clock-to-output delay alone scaled down.
+# Setup: the largest scale that still closes. Hold: the smallest scale of
+# the clock-to-output delay, with the hold time divided by the same scale.
 if {$check eq "setup"} {
   set good 1.0
   set bad 2.0
@@ -198,9 +200,13 @@ if {$check eq "setup"} {
   }
 } else {
   set good 1.0
-  set bad 0.0
-  if {[ps [apply $bad]] >= 0} {
-    set good 0.0
+  set bad 0.5
+  while {[ps [apply $bad]] >= 0} {
+    set good $bad
+    set bad [expr {$bad / 2}]
+    if {$bad < 1.0 / 64} {
+      fail "hold still closes with the SRAM clock-to-output delays divided and hold times multiplied by 64"
+    }
   }
 }
 while {abs($good - $bad) > $tolerance} {
@@ -222,11 +228,10 @@ if {$check eq "setup"} {
   set scaled "clock-to-output delay and setup time"
 } else {
   set limit "closes down to"
-  set scaled "clock-to-output delay"
+  set scaled [format "clock-to-output delay, with its hold time up to x%.3f" [expr {1.0 / $good}]]
 }
 if {$good == $bad} {
-  puts [format "sram %s %s: %s x0 of the SDC's %s, so no shorter delay breaks it (WNS %+.1f ps)" $corner $check \
-    $limit $scaled [ps [apply $good]]]
+  fail "the search ended without a failing scale"
 } else {
   set failing [apply $bad]
   set endpoint [get_property $failing endpoint]

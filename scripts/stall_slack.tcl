@@ -147,6 +147,11 @@ set classes {
   {other registers} {*}
 }
 
+# release 1.2 gates the SRAM clocks, and their enables form a class of their own
+if {[info exists ::env(STALL_SRAM_GATES)] && $::env(STALL_SRAM_GATES) ne ""} {
+  set classes [list {SRAM clock-gate enables} $::env(STALL_SRAM_GATES) {*}$classes]
+}
+
 set reached 0
 set scan_pins 0
 foreach pin [get_fanout -from [get_pins -of_objects $stall -filter "direction == output"] -endpoints_only -flat] {
