@@ -42,6 +42,9 @@ cp -r "$SYNTH_DIR/stages" "$SYNTH_DIR/hints" in/
 libs=$(printf "'%s', " $LIBS)
 sed -e "s|@LIBS@|${libs%, }|" -e "s|@THREADS@|$THREADS|" -e "s|@WALL_S@|$WALL_S|" \
   "$tools/equiv_job.yaml" > job.yaml
+if [ -n "${EQUIV_JOB_KEYS:-}" ]; then
+  printf '%s\n' "$EQUIV_JOB_KEYS" >> job.yaml
+fi
 
 # The outer limit only catches a run that overstays its own budget.
 status=0
@@ -62,8 +65,8 @@ fi
 
 if [ $status -eq 1 ] && [[ $verdict == "Verdict: NOT-EQUIVALENT"* ]]; then
   grep -i "differ\|point" eqcheck.out | head -8 || true
-  echo "PASS equiv: the planted fault was found"
+  echo "PASS equiv: the designs differ, as expected"
   exit 0
 fi
-echo "FAIL equiv: the planted fault was not found (eqcheck exit $status)"
+echo "FAIL equiv: no difference was found where one was expected (eqcheck exit $status)"
 exit 1

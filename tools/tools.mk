@@ -19,3 +19,6 @@ SIM_BENCH = $(REPO_DIR)/tools/bench_four_state.sh
 RTL_SIM_RUN = $(POPPY) sim --threads $(CHECK_THREADS) --top
 GATE_SIM_RUN = $(POPPY) sim -nospecify --threads $(CHECK_THREADS) --top
 EQUIV_SCRIPT = EQUIV_REF="$(GATESYN) ref" EQUIV_RUN="$(EQUIV_RUN)" $(REPO_DIR)/tools/equiv.sh
+
+# release against release: a clock gate of one may stand for the enable that the other's macros take
+EQUIV_RELEASE_SCRIPT = EQUIV_JOB_KEYS="clock_gates: as_enables" $(EQUIV_SCRIPT)
