@@ -78,3 +78,46 @@ $(addprefix lp-,$(LP_NETLIST_CHECKS)): lp-%: $(LP_SRC)/applied
 
 lp-power-sources: $(LP_SRC)/applied
 	@$(LP_MAKE) power-sources POWER_TOML=signoff/nbe_lp.toml
+
+# Views of release 1.2 by the rules of 1.0, in build/lp/handoff
+LP_HANDOFF := $(LP_BUILD)/handoff
+
+.PHONY: lp-handoff-views lp-lef-check
+
+lp-handoff-views: $(LP_SRC)/applied
+	@$(LP_MAKE) handoff-views RUN="$(RUN)"
+
+# the abstract of 1.2 must drop into the top in place of that of 1.0
+lp-lef-check:
+	python3 $(REPO_DIR)/scripts/compare_lef.py $(HANDOFF)/nbe.lef $(LP_HANDOFF)/nbe.lef
+
+# The 1.2 synthesis against the 1.1 RTL, with clock gates standing for the
+# enables of what they clock. The ten SRAM clock pins differ by design, so
+# the netlist as it is must differ, and a copy with those pins joined to clk
+# must be equivalent: nothing else differs. The same copy must differ from
+# the 1.0 RTL, which lacks the saturation report.
+LP_CHECK_DIR := $(LP_BUILD)/checks
+LP_EQUIV_ENV = LIBS="$(SLOW_LIBS)" SYNTH_DIR=$(LP_BUILD)/synth THREADS=$(CHECK_THREADS) WALL_S=$(EQUIV_WALL_S)
+
+.PHONY: lp-equiv-release lp-equiv-release-fault
+
+$(LP_CHECK_DIR)/ungated.v: $(LP_SRC)/applied
+	@$(LP_MAKE) synth
+	mkdir -p $(LP_CHECK_DIR)
+	python3 scripts/ungate_macro_clocks.py $(LP_BUILD)/synth/nbe.v $@
+
+lp-equiv-release: $(LP_CHECK_DIR)/ungated.v $(ECO_SRC)/applied
+	@RTL_FILES="$(ECO_RTL_FILES)" $(LP_EQUIV_ENV) $(EQUIV_RELEASE_SCRIPT) $(LP_BUILD)/synth/nbe.v \
+		$(LP_CHECK_DIR)/equiv_release_gated different
+	@RTL_FILES="$(ECO_RTL_FILES)" $(LP_EQUIV_ENV) $(EQUIV_RELEASE_SCRIPT) $(LP_CHECK_DIR)/ungated.v \
+		$(LP_CHECK_DIR)/equiv_release equivalent
+
+lp-equiv-release-fault: $(LP_CHECK_DIR)/ungated.v
+	@RTL_FILES="$(RTL_FILES)" $(LP_EQUIV_ENV) $(EQUIV_RELEASE_SCRIPT) $(LP_CHECK_DIR)/ungated.v \
+		$(LP_CHECK_DIR)/equiv_release_fault different
+
+.PHONY: lp-power-breakdown
+
+lp-power-breakdown:
+	@$(MAKE) --no-print-directory power-breakdown POWER_SIGNOFF=$(BUILD)/signoff/nbe_lp \
+		POWER_LIMITS=signoff/nbe_lp.limits.toml

@@ -1,11 +1,11 @@
-.PHONY: signoff signoff-base signoff-eco
+.PHONY: signoff signoff-base signoff-eco signoff-lp
 
-# Both releases from a clean checkout: the 1.0 layout and the 1.1 ECO on it,
-# their hand-off views, the sign-off command with each configuration and the
+# Every release from a clean checkout: the 1.0 layout, the 1.1 ECO on it and
+# the 1.2 implementation, their hand-off views, the sign-off command with each configuration and the
 # project's own checks. Every item runs, whatever failed before it. A level
 # is signed off only when the command prints SIGNOFF PASS and every project
 # check passes: SIGNOFF OPEN fails the item and lists the pending rows. The
-# target ends with "signed off" only when both levels are.
+# target ends with "signed off" only when every level is.
 SIGNOFF_OUT ?= $(BUILD)/signoff/nbe
 SIGNOFF_LOGS ?= $(BUILD)/signoff-logs
 SIGNOFF_FLAGS ?=
@@ -15,6 +15,10 @@ ECO_SIGNOFF_OUT ?= $(BUILD)/signoff/nbe_eco
 ECO_SIGNOFF_LOGS ?= $(BUILD)/eco/signoff-logs
 ECO_SIGNOFF_CHECKS = eco-lef-check $(addprefix eco-,$(ECO_LAYOUT_CHECKS) $(ECO_NETLIST_CHECKS) reset-x) \
 	eco-bench eco-bench-four-state
+LP_SIGNOFF_OUT ?= $(BUILD)/signoff/nbe_lp
+LP_SIGNOFF_LOGS ?= $(LP_BUILD)/signoff-logs
+LP_SIGNOFF_CHECKS = lp-lef-check $(addprefix lp-,$(LP_CHECKS) $(LP_NETLIST_CHECKS)) lp-equiv-release \
+	lp-bench lp-bench-four-state lp-power-breakdown
 
 # items of one level: $(1) title, $(2) configuration, $(3) its output folder,
 # $(4) hand-off target, $(5) project checks, $(6) log folder
@@ -69,8 +73,15 @@ signoff-base: $(RESULTS)/6_final.gds
 signoff-eco: $(ECO_RESULTS)/6_final.gds $(ECO_CASES)/generated
 	@$(call SIGNOFF_LEVEL,release 1.1,signoff/nbe_eco.toml,$(ECO_SIGNOFF_OUT),eco-handoff-views,$(ECO_SIGNOFF_CHECKS),$(ECO_SIGNOFF_LOGS))
 
-signoff: $(RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds $(ECO_CASES)/generated
+# Release 1.2 is a new implementation in build/lp, whose abstract is compared
+# with that of 1.0, so it comes after signoff-base.
+signoff-lp: $(LP_RESULTS)/6_final.gds $(LP_CASES)/generated
+	@$(call SIGNOFF_LEVEL,release 1.2,signoff/nbe_lp.toml,$(LP_SIGNOFF_OUT),lp-handoff-views,$(LP_SIGNOFF_CHECKS),$(LP_SIGNOFF_LOGS))
+
+signoff: $(RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds $(ECO_CASES)/generated $(LP_RESULTS)/6_final.gds \
+		$(LP_CASES)/generated
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-base || status=1; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	$(MAKE) --no-print-directory signoff-lp || status=1; \
 	if [ $$status -eq 0 ]; then echo "signoff: signed off"; else echo "signoff: not signed off"; exit 1; fi

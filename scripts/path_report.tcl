@@ -72,6 +72,9 @@ proc cell_stage {cell} {
     return "SRAM [lindex [split $name .] 0] ([dict get $::srams $name])"
   }
   set gate [string match ICG* [get_property $cell ref_name]]
+  if {$gate && [regexp {^(u_\w+)\.u_\w*clock_gate\.u_icg$} $name -> wrapper] && [dict exists $::srams $wrapper.u_macro]} {
+    return "SRAM $wrapper clock gate"
+  }
   if {[regexp {^g_lane\[(\d+)\]\.u_lane\.(.+)$} $name -> lane register]} {
     if {$gate && $register eq "u_clock_gate.u_icg"} {
       return "lane $lane clock gate"
