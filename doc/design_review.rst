@@ -307,3 +307,202 @@ their own.
        full mode and 2^23 - 1/2 in exclusion mode (set), 2^23 - 1 and -2^23
        in full mode and -2^23 - 1/2 in exclusion mode (clear), -2^23 - 1 in
        full mode (set); run 11
+
+Release 1.2 change
+------------------
+
+The plan of release 1.2 (commit 4ad0c92, the Rennesa-NBE specification's
+section SRAM clock gating, the 1.2 paragraph under Memories and the change
+list entry) and the proposed RTL patch ``lp/rtl.patch``, with the bench patch
+``lp/tb.patch``, were read against the rest of the specification, the
+Rennesa-NBE interface and the 1.1 RTL, separately from their writing. Each
+hazard was worked as a concrete case through the enable logic of the pair
+sequencer, the cluster buffer, the lanes and the scatter, and then run.
+``make lp-bench`` and ``make lp-bench-four-state`` pass 14 of 14 runs in each
+simulator.
+
+A new check, ``make lp-gate-rules``, binds two rules into the 1.2 bench. The
+gate rule requires exactly one rising edge at each macro clock pin in a cycle
+with the gate's enable or ``scan_en`` high, none in any other cycle, and no
+unknown enable once the first reset has been taken. The read rule requires
+that each register that takes an SRAM word for use (the sequencer's FIFO
+window, the cluster registers, the lanes' stage 5 register for a full pair,
+the read-add-write capture and the drain fetch) takes it only after a cycle
+in which that macro read. The check runs the fourteen 1.1 runs and two reset
+runs in which ``scan_en`` is toggled during the post-reset clear. It passes
+16 of 16 runs in the two-state simulator and, as ``make
+lp-gate-rules-four-state``, in the four-state one. ``make
+lp-gate-rules-fault`` applies two faults to copies of the 1.2 RTL, and the
+rules fail on both.
+
+No fault was found in the RTL patch. The faults below are in the plan's
+wording and in what the 1.2 bench can still see. The wording of P3, P4, P8
+and P10 was then corrected in the specification and in the FIFO wrapper's
+comment, as proposed, before the RTL patch was committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 28 22 18
+
+   * - id
+     - hazard and case
+     - seen
+     - verdict and fix
+     - run or check
+   * - P1
+     - A stall against a held read. A FIFO read, a coordinate read or a
+       table read is followed by a held cycle. If the enable were low in the
+       held cycle, the gate would stay shut and the stage would take its
+       word after a cycle without a read. In all three units the enable of a
+       held cycle is the registered enable of the cycle before, selected by
+       the unit's stall copy.
+     - No word was taken after a cycle without a read. Words taken right
+       after a held re-read, in ``fifo_full +seed=11`` (PASS, 13,672
+       cycles): 8 from the FIFO, 30 from the two coordinate macros and 489
+       from the tables. In ``stall_burst +seed=9`` (PASS, 20,406
+       cycles): 36, 60 and 253.
+     - No fault.
+     - ``make lp-gate-rules``, runs ``stall``, ``fifo_full`` and
+       ``stall_burst``
+   * - P2
+     - A held output hides a missing re-read. The fault ``held_read`` drops
+       the lane's repeated table read, so the table enable is low in every
+       held cycle. In 1.1 the macro then gives an unknown word. In 1.2 the
+       gate stays shut, the macro keeps its word, and the stage takes the
+       right one.
+     - The 1.1 bench fails 11 of 12 sign-off runs on the 1.1 RTL with this
+       fault. The 1.2 bench passes 12 of 12 on the 1.2 RTL with it in the
+       two-state simulator, and ``stall +seed=3`` and ``fifo_full +seed=11``
+       pass in the four-state one. The section Reads under a stall and the
+       rule of finding D4 are therefore no longer checked by the models'
+       unknown output.
+     - Fault in the bench, moderate. The read rule joins the 1.2 sign-off
+       runs. It fails 11 of 12 runs on ``held_read``, first at cycle 5,195
+       in lane 1.
+     - ``make lp-gate-rules``, ``make lp-gate-rules-fault``
+   * - P3
+     - A register that loads an SRAM output after a cycle without an
+       access. The plan says that no logic reads it, so the ports cannot
+       tell 1.1 from 1.2. The scatter's output register loads the word of
+       the last drain bank whenever it loads with an empty queue, and the
+       lanes' stage 5 register loads the table output on every bubble.
+     - In ``workload`` (PASS, 11,920 cycles) there were 9,616 such loads in
+       the scatter and 5,826 and 5,828 in the lanes. In the four-state
+       simulator ``force_data[119:0]`` was unknown in 8,347 of the 10,892
+       cycles with ``force_valid`` low on 1.1, and in 811 on 1.2, all within
+       the first 821 cycles. The lanes' loads are discarded by the pair's
+       mode, and the interface defines ``force_data`` only while
+       ``force_valid`` is high.
+     - Wording fault, no change at a defined port. Proposed text: "No logic
+       relies on an SRAM output after such a cycle. Registers that load it
+       all the same, the force port's output register while ``force_valid``
+       is low and the lanes' stage 5 register on a bubble, do not use it,
+       and ``force_data`` then shows the held word where 1.1 showed an
+       unknown one." The output keeps the word of the last access, which
+       after a write is the old word at that address.
+     - ``make lp-gate-rules`` counts these loads in every run. The
+       comparison of 1.1 and 1.2 was a probe run once and not kept.
+   * - P4
+     - A reset in mid-step. The plan says that every enable is low during
+       reset, so the SRAM clocks stop. The post-reset clear enables all four
+       banks from the scatter's first reset edge (Rennesa-NBE interface,
+       section Register rules), and a lane that is held at the reset edge
+       still presents its table read.
+     - The gate rule held through every reset. Gate cycles open while the
+       scatter's reset was asserted were 6 per bank in ``workload``, and 48
+       or 49 per bank and 2 per table in ``reset +seed=7`` (PASS, 12,578
+       cycles). ``stall_burst +seed=9`` forces the stall at a reset edge and
+       passed with ``reset_held_saturated`` 1.
+     - Wording fault, the design is right. Proposed text: "Reset does not
+       touch the gates, which follow their enables through it. The banks
+       are clocked for the post-reset clear, and another macro only while a
+       unit still presents an access from before the reset."
+     - ``make lp-gate-rules``, runs ``reset`` (seeds 7 and 12) and
+       ``stall_burst``
+   * - P5
+     - The first access after a reset, and an enable that is unknown before
+       the first one. The latches hold an unknown enable until then, and
+       the lanes' repeated table enable has no reset.
+     - In the four-state simulator no gate enable was unknown from the
+       third cycle of the first reset on, in 16 of 16 runs, and every first
+       access after a reset had its edge. ``make lp-reset-x`` on the 1.2 RTL
+       passed with outputs known in 1,402 cycles from cycle 5 of reset and
+       1,024 words of a drain.
+     - No fault. Before the first reset a random enable may write the
+       coordinate, table and FIFO macros, as the free clock of 1.1 allowed,
+       and the host reloads them.
+     - ``make lp-gate-rules-four-state``, ``make lp-reset-x``
+   * - P6
+     - A drain. Bank reads, zero writes two cycles after each read, and two
+       drains back to back with ``force_ready`` low.
+     - ``drain +seed=4 +backpressure`` passed in 128,737 cycles, with two
+       drains held at the parser behind a drain and ``force_ready`` low for
+       314 cycles. All 6,368 bank words taken by read-add-writes and drain
+       fetches followed a read, and the bank rules, which ``lp/tb.patch``
+       moves to the testbench clock, passed.
+     - No fault.
+     - ``make lp-bench``, ``make lp-gate-rules``
+   * - P7
+     - Scan shift and capture through gated macros. With ``+gate_scan``,
+       ``scan_en`` is high for seven cycles and low for one throughout the
+       post-reset clear, when no unit is held.
+     - ``reset +seed=7 +gate_scan`` passed in 12,578 cycles with 1,793
+       cycles of scan window and 9,436 gate cycles opened by ``scan_en``
+       alone. Each macro saw one edge in every shift cycle, the gates
+       followed their enables in every capture cycle, and the run's results
+       were unchanged.
+     - No fault at the RTL.
+     - ``make lp-gate-rules``, the two ``+gate_scan`` runs
+   * - P8
+     - The FIFO's two ports in one cycle. A write and a read of one slot
+       would need ``write_ptr - commit_ptr`` = 128, when ``push_ready`` is
+       low, or an empty FIFO, when nothing is read. A repeated read is of
+       the slot at ``commit_ptr``, which is not yet free.
+     - Both ports were used in one cycle in 20 to 122 cycles of each run,
+       never on one slot, in 16 of 16 runs.
+     - No fault, minor wording. The two gates drive two clock nets whose
+       edges differ by the gates' delays, so "still share an edge" does not
+       hold as written. A write and a read in one cycle are safe because
+       their slots always differ. The same sentence stands in the FIFO
+       wrapper's comment.
+     - ``make lp-gate-rules``, runs ``fifo_full``
+   * - P9
+     - One edge per open cycle and no glitch. The fault ``read_gate``
+       (``lp/faults/read_gate.patch``) opens the FIFO read gate with the
+       write enable.
+     - One edge in each open cycle and none in a closed one, in 16 of 16
+       runs (119,140 gate cycles in ``workload``). On ``read_gate`` the gate
+       rule fails 12 of 12 runs, first at cycle 272, and the 1.2 bench
+       fails 12 of 12 as well.
+     - No fault. A simulation without delays cannot show a glitch from a
+       late enable, which the latch's setup in timing covers.
+     - ``make lp-gate-rules``, ``make lp-gate-rules-fault``
+   * - P10
+     - The enable against the gate's earlier clock. The plan names only a
+       held unit's SRAM enable on the stall path. The banks' enables depend
+       on the stall register as well, through the lane requests and the
+       flush grants.
+     - The stall report of the routed 1.2 block in the build folder counts
+       9 gate enables (all but the FIFO write gate) and names bank gates as
+       the worst at TT and FF. At SS the gate enables close at +309.6 ps
+       setup and +295.9 ps hold, and the SRAM address and enable pins at
+       +208.6 ps setup, against +224.4 ps in 1.0 (run 06).
+     - Wording fault, minor. The plan should say that the bank enables end
+       at their gates too. The report's class already includes them.
+     - The stall report's figures were read, not run again.
+   * - P11
+     - The duties and the saving of the plan's table.
+     - ``workload``: FIFO write and read 10.6%, coordinates 12.8%, tables
+       53.2%, banks 27.8% of the cycles after the first reset. The three
+       macro views charge 1.345 pJ on each rising and each falling clock
+       transition, with no condition on the enable. The duties give 7.1 mW
+       for the ten pins against 26.9 mW, a saving of 19.8 mW.
+     - No fault.
+     - ``make lp-gate-rules``, the per-gate lines of the ``workload`` log
+
+The gates' own power and the sign-off power of the 1.2 block were not
+checked, nor were the shift of the 1.2 netlist's chains, a simulation of the
+1.2 netlist and the one-lane build. The stall slack, SRAM hold margin,
+insertion delay and skew of the 1.2 layout were only read from its reports.
+The four-state comparison of P3 and the 1.1 run of P2 were made once in a
+scratch folder and are not part of a make target.

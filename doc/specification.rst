@@ -600,9 +600,12 @@ output after such a cycle.
 
 From release 1.2 each macro's clock passes through a clock gate that its
 enable opens (section SRAM clock gating). Outside scan shift a macro then
-sees no edge in a cycle without an access, and its output keeps the word
-last read where 1.0 and 1.1 made it unknown. Because no logic reads it after
-such a cycle, the ports cannot tell the two apart.
+sees no edge in a cycle without an access, and its output keeps the word of
+the last access where 1.0 and 1.1 made it unknown. After a write that is the
+old word at the written address. Registers that load the output all the
+same, the force port's output register while ``force_valid`` is low and the
+lanes' stage 5 register on a bubble, do not use it, and ``force_data`` then
+shows the held word where 1.1 showed an unknown one.
 
 A FIFO word holds one entry in bits ``[31:0]`` and, in bit 32, an end marker
 that the parser writes for every barrier packet. Bits ``[63:33]`` are zero.
@@ -700,19 +703,24 @@ covers the gates themselves and the estimate, since every SRAM figure rests
 on typical-only views.
 
 A held unit repeats its read with the enable high (section Reads under a
-stall), so a stalled read still gets its edge. The FIFO's two gates take the
-same clock, so a write and a read in one cycle still share an edge. Reset
-does not touch the gates: with every enable low during reset the SRAM clocks
-stop, and the first access after it opens its gate for that cycle.
+stall), so a stalled read still gets its edge. The FIFO's two gates drive two
+clock nets whose edges differ by the gates' delays. A write and a read in
+one cycle are still safe, because they never address the same slot: the
+slot that a held read repeats is not yet free for writing. Reset does not
+touch the gates, which follow their enables through it. The banks are
+clocked for the post-reset clear, and another macro only while a unit still
+presents an access from before the reset.
 
 The gates cost the following, each measured on the routed 1.2 block and
 given in the run records.
 
-- Stall path. A held unit's SRAM enable is a select of its stall copy, so it
-  lies in the distribution half of the stall path. It now ends at the gate's
-  enable, which is captured at the gate's clock pin, one gate delay before
-  the macro's clock pin, against the latch's setup instead of the macro's.
-  The stall report counts these enables as a class of their own.
+- Stall path. A held unit's SRAM enable is a select of its stall copy, and
+  the banks' enables depend on the stall register through the lane requests
+  and the flush grants, so all of them lie in the distribution half of the
+  stall path. They now end at the gates' enables, which are captured at the
+  gate's clock pin, one gate delay before the macro's clock pin, against the
+  latch's setup instead of the macro's. The stall report counts these
+  enables as a class of their own.
 - SRAM hold. The macro's clock pin is reached one gate delay after the
   gate's input, as it was one buffer delay after the buffer's in 1.0, so
   hold at the macro's inputs is repaired as before. The SRAM margin is
