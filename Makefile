@@ -352,5 +352,6 @@ include flow/eco_layout.mk
 include tb/eco_bench.mk
 include flow/lp.mk
 include lp/bench.mk
+include lp/held_reads.mk
 # last, since its prerequisites name both releases' results
 include flow/signoff.mk

@@ -18,7 +18,7 @@ ECO_SIGNOFF_CHECKS = eco-lef-check $(addprefix eco-,$(ECO_LAYOUT_CHECKS) $(ECO_N
 LP_SIGNOFF_OUT ?= $(BUILD)/signoff/nbe_lp
 LP_SIGNOFF_LOGS ?= $(LP_BUILD)/signoff-logs
 LP_SIGNOFF_CHECKS = lp-lef-check $(addprefix lp-,$(LP_CHECKS) $(LP_NETLIST_CHECKS)) lp-equiv-release \
-	lp-bench lp-bench-four-state lp-power-breakdown
+	lp-bench lp-bench-four-state lp-gate-rules lp-held-reads lp-power-breakdown
 
 # items of one level: $(1) title, $(2) configuration, $(3) its output folder,
 # $(4) hand-off target, $(5) project checks, $(6) log folder

@@ -1,10 +1,7 @@
 #!/usr/bin/env python3
-"""Copy a flat netlist with every SRAM clock pin joined to the block's clock.
-
-The equivalence run of release 1.2 against 1.1 uses it: the ten SRAM clock
-pins are the only points where the two differ by design, since 1.2 gates
-them, so the copy shows that nothing else differs.
-"""
+# The equivalence run of release 1.2 against 1.1 takes a copy of the netlist
+# with each gated SRAM clock pin joined to the block's clock, because those
+# pins are where the two differ by design.
 import argparse
 import re
 import sys
@@ -28,6 +25,8 @@ def main():
 
     def join_pins(match):
         def reconnect(pin_match):
+            if pin_match.group(2) == args.clock:
+                return pin_match.group(0)
             joined.append("%s/%s was %s" % (match.group(2), pin_match.group(1), pin_match.group(2)))
             return ".%s(%s)" % (pin_match.group(1), args.clock)
         return match.group(0)[:match.start(3) - match.start(0)] + pin.sub(reconnect, match.group(3)) + \
