@@ -129,8 +129,10 @@ cts: $(RESULTS)/4_cts.def
 $(STAMPS)/groute: $(RESULTS)/4_cts.def FORCE
 	@scripts/stamp.sh $@ $(THREADS) -- $(RESULTS)/4_cts.def $(FLOW_CONFIG_FILES)
 
+# The later stages' results go too, and with them their stamps, since an
+# identical global route would otherwise leave them missing.
 $(RESULTS)/5_1_grt.def: $(STAMPS)/groute
-	rm -f $(RESULTS)/5_* $(LOGS)/5_* $(REPORTS)/5_*
+	rm -f $(RESULTS)/5_* $(LOGS)/5_* $(REPORTS)/5_* $(STAMPS)/route $(STAMPS)/eco
 	$(ORFS) do-5_1_grt > $(LOGS)/groute.log 2>&1 || { tail -30 $(LOGS)/groute.log; exit 1; }
 	@$(call SAVE_DEF,5_1_grt)
 
