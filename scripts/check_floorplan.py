@@ -402,8 +402,8 @@ def check_chains(report, design, settings, chains, order):
     drivers = {}
     for (component, pin), net in net_of.items():
         master = design["components"].get(component, {}).get("master", "")
-        if pin == "Y" and re.match(r"(BUF|HB|INV)", master):
-            drivers[net] = (net_of.get((component, "A")), master.startswith("INV"))
+        if pin == "Y" and re.match(r"(BUF|HB|INV|CKINV)", master):
+            drivers[net] = (net_of.get((component, "A")), master.startswith(("INV", "CKINV")))
 
     def source(net):
         """The net behind the buffers and inverter pairs that placement and repair put in."""
