@@ -121,3 +121,8 @@ lp-equiv-release-fault: $(LP_CHECK_DIR)/ungated.v
 lp-power-breakdown:
 	@$(MAKE) --no-print-directory power-breakdown POWER_SIGNOFF=$(BUILD)/signoff/nbe_lp \
 		POWER_LIMITS=signoff/nbe_lp.limits.toml
+
+.PHONY: lp-picture
+
+lp-picture: $(LP_SRC)/applied
+	@$(LP_MAKE) picture-routed

@@ -27,3 +27,17 @@ nbe_eco,setup_slack_ns,0.01934
 nbe_eco,synth_cells,51199
 nbe_eco,timed_endpoints,47390
 nbe_eco,wire_length_um,533322
+nbe_lp,bench_cycles,11920
+nbe_lp,bench_sustained_pct,99.69
+nbe_lp,cell_area_um2,9826.23
+nbe_lp,core_area_um2,42496.4
+nbe_lp,die_area_um2,44320.2
+nbe_lp,excepted_endpoints,0
+nbe_lp,exceptions,2
+nbe_lp,hold_slack_ns,0.010045
+nbe_lp,period_ns,1
+nbe_lp,power_mw,60.9527
+nbe_lp,setup_slack_ns,0.030383
+nbe_lp,synth_cells,51280
+nbe_lp,timed_endpoints,47404
+nbe_lp,wire_length_um,554922
