@@ -655,6 +655,72 @@ sign-off view, against 13.5 to 29.7 ps for the other port groups (1.0: 37.7
 ps, against 14.8 to 28.7 ps). Keep the same 28, 17 and 11 ps in hand at SS,
 TT and FF.
 
+Release 1.2
+-----------
+
+Release 1.2 keeps the function of 1.1 and gates each SRAM clock pin with the
+macro's own enable (Rennesa-NBE specification, section SRAM clock gating). It
+is a new implementation through the whole flow, with the 1.0 outline, the
+same pins in the same order and the SRAMs where 1.0 placed them. The figures
+below are from run 16 (record "Runs 14 to 17: release 1.2, power recovery"),
+and run 17, a clean checkout, built the same final layout.
+
+``make lp-handoff-views`` writes the views of 1.2 by the rules of section
+Hand-off views into ``build/lp/handoff``, with the same file set and a
+manifest that names the commit and run. ``make lp-lef-check`` holds the 1.2
+abstract to the 1.0 abstract: the same die, the same 665 pins in the same
+order, direction, use, layers and shapes, and the same obstructions, so a top
+built for 1.0 or 1.1 takes it in their place.
+
+What does not change for a top: the function at the ports, the pins and the
+outline, the port budgets, the power pins and the M7 straps, the clock port
+and the single clock, the reset, and the scan ports and modes.
+
+What changes for a top:
+
+* Power of the workload at TT falls from 81.76 to 60.95 mW, of which the
+  SRAMs' access figures give 29.50 mW and their clock pins 7.11 mW. Static IR
+  drop is 0.28% on VDD and 0.31% on VSS. The figures rest on the SRAMs'
+  typical-only views and are estimates. The SRAM power now follows the
+  access rate, so a workload with more accesses draws more than this one.
+* The SRAM clock pins are reached through a clock gate each, and arrive 235.5
+  to 248.6 ps after the edge at SS with the late derate (1.0: 215.7 to 232.1
+  ps). Insertion at the flops is 229.5 to 259.2 ps at SS, 173.7 to 198.2 ps
+  at TT and 143.5 to 165.4 ps at FF, and the derated skew 62.7, 48.7 and 41.3
+  ps, within the targets of 350 and 80 ps. The mean arrival at the registers,
+  from which the port budgets count, is 222.5 ps at SS, 170.7 ps at TT and
+  142.4 ps at FF in the hand-off constraints of 1.2. A top balanced to 1.1's
+  clock must be balanced again.
+* Hold inside the block is +10.0 ps at FF in the sign-off view (1.1: +9.9
+  ps), and setup +30.4 ps at SS.
+* The chains change length and parity again, because the flops are chained
+  anew:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - ports
+     - flops
+     - ``scan_out`` inverted
+   * - 3, 7
+     - ``scan_in[k]``, ``scan_out[k]``
+     - 1,368
+     - no
+   * - 0, 1, 2, 4, 5, 6
+     - ``scan_in[k]``, ``scan_out[k]``
+     - 1,367
+     - yes
+
+A shift simulation of the 1.2 final netlist passed through all eight chains
+(``make lp-scan-shift``, run 16). In shift mode the SRAM clocks run, as in
+1.1, since the gates' test enables are on ``scan_en``.
+
+The ``in_valid`` shortfall of section Hand-off constraints holds for 1.2. The
+1.2 read-back at SS gives ``in_valid`` 33.6 ps more setup slack in the
+stand-alone view than in the sign-off view, against 17.7 to 32.9 ps for the
+other port groups. Keep the same 28, 17 and 11 ps in hand at SS, TT and FF.
+
 Hierarchy
 ---------
 

@@ -656,6 +656,13 @@ In release 1.1 the five new flops hang on leaves of the 1.0 tree in their
 own gating domains. With 10,948 sinks the figures are those of 1.0 to 0.1
 ps, apart from the skew without derates at SS, 24.5 ps (run 11).
 
+In release 1.2 each SRAM clock pin is driven by its clock gate, which stands
+where 1.0 put the buffer, and the tree's buffers go up to ``BUFx8``, which
+serves the leaves of about 30 flops. Run 16 gives 229.5 to 259.2 ps of
+insertion at SS, 173.7 to 198.2 ps at TT and 143.5 to 165.4 ps at FF with
+the late derate, with the SRAM clock pins at 235.5 to 248.6 ps at SS, and a
+derated skew of 62.7, 48.7 and 41.3 ps.
+
 SRAM clock gating
 -----------------
 
@@ -700,7 +707,8 @@ the cycles in which it is accessed.
 At these duties the gates save about 19.8 mW on the same views, which brings
 the block to about 62 mW against the goal of 66 mW. The rest of the margin
 covers the gates themselves and the estimate, since every SRAM figure rests
-on typical-only views.
+on typical-only views. The routed 1.2 block draws 60.95 mW on the workload, with
+7.11 mW at the ten SRAM clock pins (run 16).
 
 A held unit repeats its read with the enable high (section Reads under a
 stall), so a stalled read still gets its edge. The FIFO's two gates drive two
@@ -758,6 +766,11 @@ each lane, ``saturation_seen`` and ``saturation_report`` in the scatter and
 the flop of bit 126 in its output register, all scan flops stitched into the
 existing chains by location. Chains 0 and 1 then hold 1,368 flops and do not
 invert, and chains 2 to 7 hold 1,367 and invert.
+
+Release 1.2 chains the same 10,938 flops anew by location: chains 3 and 7
+hold 1,368 flops and do not invert, and the other six hold 1,367 and invert.
+The SRAM clock gates, like the others, take their test enable from
+``scan_en``.
 
 .. list-table::
    :header-rows: 1
@@ -860,6 +873,10 @@ Release 1.1 (run 11): synthesis of the patched RTL counts 51,199 cells and
 adds one buffer, and it removes the tie cell that drove
 ``force_data[126]``. The routed 1.1 block has 63,190 cells, of which 10.5%
 are SLVT.
+
+Release 1.2 (run 16): synthesis counts 51,280 cells, the 1.1 netlist and ten
+clock gates, with 10,938 flops. The routed block has 64,850 cells, of which
+10.3% are SLVT.
 
 .. list-table::
    :header-rows: 1

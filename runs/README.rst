@@ -149,9 +149,49 @@ SRAMs' typical-only views are estimates.
      - 0
      - 9,635 (1.0), 9,695 (1.1)
      - "Runs 12 and 13: release 1.1"
+   * - 14
+     - work tree before 18d2cfb
+     - release 1.2, first layout with gated SRAM clocks, 61.60 mW
+     - +32.3
+     - 0
+     - +2.4 (FF)
+     - 0
+     - 0
+     - 9,823
+     - "Runs 14 to 17: release 1.2, power recovery"
+   * - 15
+     - work tree on 7f78b15
+     - release 1.2, tree buffers up to BUFx8, 60.95 mW (power and slack only)
+     - +30.4
+     - 0
+     - +10.0 (FF)
+     - 0
+     - not checked
+     - not recorded
+     - "Runs 14 to 17: release 1.2, power recovery"
+   * - 16
+     - work tree on 5ad7e2a
+     - make signoff-lp in the work tree, recorded: command passed, chain check failed
+     - +30.4
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0
+     - 9,826
+     - "Runs 14 to 17: release 1.2, power recovery"
+   * - 17
+     - 0523af6
+     - make signoff, clean checkout, all three signed off: release 1.2
+     - +24.1 (1.0), +19.3 (1.1), +30.4 (1.2)
+     - 0
+     - +9.9, +9.9, +10.0 (FF)
+     - 0
+     - 0
+     - 9,635, 9,695, 9,826
+     - "Runs 14 to 17: release 1.2, power recovery"
 
 Runs 03 to 05 are estimated after the tree, with propagated clocks at SS and
-FF together. Runs 06 to 13 are sign-off's readings with extracted parasitics.
+FF together. Runs 06 to 17 are sign-off's readings with extracted parasitics.
 
 ``nbe_placed.png`` shows run 02: the coordinate SRAMs in the north corners,
 the pair FIFO between the inbound pins, and the tables and accumulator banks
@@ -162,3 +202,6 @@ same layout.
 
 ``nbe_eco_added.png`` shows run 11's 1.1 block with the 561 cells that the
 ECO copied into the 1.0 layout in red.
+
+``nbe_lp_routed.png`` shows run 16's 1.2 block, routed and filled, with the
+SRAMs where 1.0 placed them.
