@@ -28,6 +28,8 @@ TIMING_ENV = LIBS="$(SLOW_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR)
 FLOW_CONFIG ?= flow/config.mk
 FLOW_CONFIG_FILES ?= $(FLOW_CONFIG)
 CTS_SCRIPTS ?= flow/clock_trunk.tcl
+# the constraints of each mode; release 1.3 passes its own folder
+SDC_DIR ?= constraints
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(REPO_DIR)/$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) NUM_CORES=$(THREADS)
@@ -46,7 +48,7 @@ all: place
 FORCE:
 
 # synthesis
-SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl constraints/nbe_func.sdc
+SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl $(SDC_DIR)/nbe_func.sdc
 
 $(STAMPS)/synth: FORCE
 	@scripts/stamp.sh $@ "$(RTL_FILES)" $(THREADS) $(SYNTH_EFFORT) -- $(SYNTH_INPUTS)
@@ -55,7 +57,7 @@ $(SYNTH_DIR)/nbe.v: $(STAMPS)/synth
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
 	@echo "synthesis, log in $(SYNTH_DIR)/synth.log"
-	@SYNTH_OUT=$(SYNTH_DIR) SYNTH_TOP=nbe SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=$(REPO_DIR)/constraints/nbe_func.sdc \
+	@SYNTH_OUT=$(SYNTH_DIR) SYNTH_TOP=nbe SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=$(REPO_DIR)/$(SDC_DIR)/nbe_func.sdc \
 		SYNTH_EFFORT=$(SYNTH_EFFORT) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
 		$(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	python3 scripts/cell_counts.py $(SYNTH_DIR)/nbe.v > $(SYNTH_DIR)/cell_counts.txt
@@ -64,7 +66,7 @@ $(SYNTH_DIR)/nbe.v: $(STAMPS)/synth
 synth: $(SYNTH_DIR)/nbe.v
 
 # floorplan: outline, scan flops, macros, pins, taps, grid
-FLOORPLAN_INPUTS = $(SYNTH_DIR)/nbe.v constraints/nbe_func.sdc $(FLOW_CONFIG_FILES) tools/tools.mk \
+FLOORPLAN_INPUTS = $(SYNTH_DIR)/nbe.v $(SDC_DIR)/nbe_func.sdc $(FLOW_CONFIG_FILES) tools/tools.mk \
 	flow/outline.tcl flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl
 
 $(STAMPS)/floorplan: $(SYNTH_DIR)/nbe.v FORCE
@@ -115,7 +117,7 @@ detailplace place: $(RESULTS)/3_5_place_dp.def
 # clock tree, from the detailed placement
 $(STAMPS)/cts: $(RESULTS)/3_5_place_dp.def FORCE
 	@scripts/stamp.sh $@ $(THREADS) -- $(RESULTS)/3_5_place_dp.def $(FLOW_CONFIG_FILES) $(CTS_SCRIPTS) \
-		flow/clock_finish.tcl constraints/nbe_func.sdc
+		flow/clock_finish.tcl $(SDC_DIR)/nbe_func.sdc
 
 $(RESULTS)/4_cts.def: $(STAMPS)/cts
 	rm -f $(RESULTS)/4_* $(LOGS)/4_* $(REPORTS)/4_*
@@ -174,7 +176,7 @@ INSERTION_LIMIT ?= 350
 SKEW_LIMIT ?= 80
 CLOCK_REPORT = status=0; $(foreach corner,SS TT FF, \
 	CORNER=$(corner) LIBS="$(call corner_libs,$(corner))" PLATFORM_DIR=$(PLATFORM_DIR) ODB=$(1) SPEF=$(2) \
-	SDC=$(REPO_DIR)/constraints/nbe_func.sdc INSERTION_LIMIT=$(INSERTION_LIMIT) SKEW_LIMIT=$(SKEW_LIMIT) \
+	SDC=$(REPO_DIR)/$(SDC_DIR)/nbe_func.sdc INSERTION_LIMIT=$(INSERTION_LIMIT) SKEW_LIMIT=$(SKEW_LIMIT) \
 	$(LAYOUT_RUN) $(REPO_DIR)/scripts/clock_report.tcl > $(LOGS)/clock_$(corner).log 2>&1 || status=$$?; \
 	grep "^clock \|^FAIL" $(LOGS)/clock_$(corner).log || tail -5 $(LOGS)/clock_$(corner).log;)
 
@@ -252,7 +254,7 @@ check-floorplan-fault: $(RESULTS)/3_5_place_dp.def
 
 flow-ci: $(RESULTS)/3_5_place_dp.def
 	@for mode in func shift; do \
-		$(TIMING_ENV) ODB=$(RESULTS)/3_5_place_dp.odb SDC=$(REPO_DIR)/constraints/nbe_$$mode.sdc \
+		$(TIMING_ENV) ODB=$(RESULTS)/3_5_place_dp.odb SDC=$(REPO_DIR)/$(SDC_DIR)/nbe_$$mode.sdc \
 		REPORT=$(REPORTS)/ci_setup_$$mode.txt $(LAYOUT_RUN) $(REPO_DIR)/flow/ci_checks.tcl \
 		> $(LOGS)/ci_checks_$$mode.log 2>&1; status=$$?; \
 		grep "^CI " $(LOGS)/ci_checks_$$mode.log || tail -20 $(LOGS)/ci_checks_$$mode.log; \
@@ -261,7 +263,7 @@ flow-ci: $(RESULTS)/3_5_place_dp.def
 
 # reports and a picture of the placed block
 place-report: $(RESULTS)/3_5_place_dp.def
-	@$(TIMING_ENV) ODB=$(RESULTS)/3_5_place_dp.odb SDC=$(REPO_DIR)/constraints/nbe_func.sdc \
+	@$(TIMING_ENV) ODB=$(RESULTS)/3_5_place_dp.odb SDC=$(REPO_DIR)/$(SDC_DIR)/nbe_func.sdc \
 		REPORT=$(REPORTS)/place_summary.txt $(LAYOUT_RUN) $(REPO_DIR)/flow/report_place.tcl \
 		> $(LOGS)/place_report.log 2>&1 || { tail -20 $(LOGS)/place_report.log; exit 1; }
 	@cat $(REPORTS)/place_summary.txt
@@ -353,7 +355,10 @@ include flow/handoff_eco.mk
 include flow/eco_layout.mk
 include tb/eco_bench.mk
 include flow/lp.mk
+include flow/fast.mk
 include lp/bench.mk
 include lp/held_reads.mk
+include fast/bench.mk
+include fast/held_reads.mk
 # last, since its prerequisites name both releases' results
 include flow/signoff.mk

@@ -37,7 +37,7 @@ handoff-views:
 	rm -rf $(HANDOFF) $(HANDOFF_WORK)
 	mkdir -p $(HANDOFF) $(HANDOFF_WORK)
 	cp $(RESULTS)/6_final.gds $(HANDOFF)/nbe.gds
-	grep -v '^set_driving_cell' $(REPO_DIR)/constraints/nbe_func.sdc > $(HANDOFF_WORK)/nbe_func_views.sdc
+	grep -v '^set_driving_cell' $(REPO_DIR)/$(SDC_DIR)/nbe_func.sdc > $(HANDOFF_WORK)/nbe_func_views.sdc
 	! grep -q 'set_driving_cell' $(HANDOFF_WORK)/nbe_func_views.sdc
 
 	ODB=$(RESULTS)/6_final.odb LEF=$(HANDOFF)/nbe.lef $(LAYOUT_RUN) $(REPO_DIR)/flow/write_abstract.tcl \
@@ -55,7 +55,7 @@ handoff-views:
 	@$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
 		echo "constraints $(mode) $(corner), log in $(HANDOFF_WORK)/sdc_$(mode)_$(corner).log"; \
 		MODE=$(mode) CORNER=$(corner) LIBS="$(call corner_libs,$(corner))" ODB=$(RESULTS)/6_final.odb \
-		SPEF=$(HANDOFF)/nbe_$(corner).spef SDC=$(REPO_DIR)/constraints/nbe_$(mode).sdc \
+		SPEF=$(HANDOFF)/nbe_$(corner).spef SDC=$(REPO_DIR)/$(SDC_DIR)/nbe_$(mode).sdc \
 		OUT=$(HANDOFF)/nbe_$(mode)_$(corner).sdc REPORT=$(HANDOFF_WORK)/signoff_ports_$(mode)_$(corner).tsv \
 		$(LAYOUT_RUN) $(REPO_DIR)/flow/write_handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$(mode)_$(corner).log 2>&1 || \
 		{ tail -20 $(HANDOFF_WORK)/sdc_$(mode)_$(corner).log; exit 1; }; \

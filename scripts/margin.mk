@@ -7,7 +7,7 @@
 MARGIN_LOGS ?= $(LOGS)
 SRAM_MARGIN = mkdir -p $(MARGIN_LOGS); status=0; $(foreach corner,SS FF, \
 	CORNER=$(corner) CHECK=$(if $(filter SS,$(corner)),setup,hold) LIBS="$(call corner_libs,$(corner))" \
-	PLATFORM_DIR=$(PLATFORM_DIR) ODB=$(RESULTS)/6_final.odb SPEF=$(1) SDC=$(REPO_DIR)/constraints/nbe_func.sdc \
+	PLATFORM_DIR=$(PLATFORM_DIR) ODB=$(RESULTS)/6_final.odb SPEF=$(1) SDC=$(REPO_DIR)/$(SDC_DIR)/nbe_func.sdc \
 	SRAM_MACROS="$(SRAM_MACROS)" $(LAYOUT_RUN) $(REPO_DIR)/scripts/sram_margin.tcl \
 	> $(MARGIN_LOGS)/$(2)_$(corner).log 2>&1 || status=$$?; \
 	grep "^sram " $(MARGIN_LOGS)/$(2)_$(corner).log || tail -5 $(MARGIN_LOGS)/$(2)_$(corner).log;)

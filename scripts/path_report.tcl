@@ -215,6 +215,33 @@ foreach check $checks {
   }
   puts $out "\nAn endpoint reached from more than one kind of start is counted in each of its groups."
 
+  # WNS by the stage of the endpoint, and by the stages of the worst path's
+  # start and end, over every endpoint's worst path
+  set by_end {}
+  set by_pair {}
+  foreach path $all {
+    lassign $path slack start endpoint
+    set end_stage [stage_of $endpoint]
+    set pair "[stage_of $start] -> $end_stage"
+    foreach {table key} [list by_end $end_stage by_pair $pair] {
+      if {![dict exists [set $table] $key]} {
+        dict set $table $key [list $slack 0 0]
+      }
+      lassign [dict get [set $table] $key] worst count failing
+      dict set $table $key [list [expr {min($worst, $slack)}] [incr count] \
+        [expr {$failing + ($slack < 0)}]]
+    }
+  }
+  foreach {table title width} [list by_end "end stage" 40 by_pair "start stage -> end stage" 64] {
+    puts $out "\n[string totitle $check] WNS by $title\n"
+    puts $out [format "%-${width}s %9s %9s %9s" $title "WNS (ps)" endpoints failing]
+    set rows [lsort -real -index 1 [lmap {key value} [set $table] {list $key {*}$value}]]
+    foreach row $rows {
+      lassign $row key worst count failing
+      puts $out [format "%-${width}s %9s %9d %9d" $key [format %+.1f $worst] $count $failing]
+    }
+  }
+
   # five worst, each at its own endpoint
   puts $out "\nFive worst $check paths\n"
   puts $out [format "%-4s %9s  %-56s %-22s %-56s %s" rank "slack" startpoint "start stage" endpoint "end stage"]

@@ -10,7 +10,7 @@ PATH_CHECKS_FF = hold
 GATE_ENABLE_PINS ?= */ENA
 PATH_REPORT = status=0; $(foreach corner,SS FF, \
 	CORNER=$(corner) CHECKS="$(PATH_CHECKS_$(corner))" LIBS="$(call corner_libs,$(corner))" \
-	PLATFORM_DIR=$(PLATFORM_DIR) ODB=$(RESULTS)/6_final.odb SPEF=$(1) SDC=$(REPO_DIR)/constraints/nbe_func.sdc \
+	PLATFORM_DIR=$(PLATFORM_DIR) ODB=$(RESULTS)/6_final.odb SPEF=$(1) SDC=$(REPO_DIR)/$(SDC_DIR)/nbe_func.sdc \
 	GATE_ENABLE_PINS='$(3)' REPORT=$(REPORTS)/paths_$(corner)$(2).txt \
 	$(LAYOUT_RUN) $(REPO_DIR)/scripts/path_report.tcl > $(REPORTS)/paths_$(corner)$(2).log 2>&1 || status=$$?; \
 	grep "^paths \|^FAIL" $(REPORTS)/paths_$(corner)$(2).log || tail -5 $(REPORTS)/paths_$(corner)$(2).log;)

@@ -10,7 +10,7 @@ STALL_SRAM_GATES ?=
 STALL_LOGS ?= $(LOGS)
 STALL_SLACK = mkdir -p $(STALL_LOGS); status=0; $(foreach corner,SS TT FF, \
 	CORNER=$(corner) LIBS="$(call corner_libs,$(corner))" PLATFORM_DIR=$(PLATFORM_DIR) ODB=$(RESULTS)/6_final.odb \
-	SPEF=$(1) SDC=$(REPO_DIR)/constraints/nbe_func.sdc STALL_MARGIN=$(3) STALL_REGS="$(STALL_REGS)" \
+	SPEF=$(1) SDC=$(REPO_DIR)/$(SDC_DIR)/nbe_func.sdc STALL_MARGIN=$(3) STALL_REGS="$(STALL_REGS)" \
 	STALL_DECISION_REGS="$(4)" STALL_SRAM_GATES="$(STALL_SRAM_GATES)" \
 	$(LAYOUT_RUN) $(REPO_DIR)/scripts/stall_slack.tcl > $(STALL_LOGS)/$(2)_$(corner).log 2>&1 || status=$$?; \
 	grep "^stall " $(STALL_LOGS)/$(2)_$(corner).log || tail -5 $(STALL_LOGS)/$(2)_$(corner).log;)
