@@ -7,7 +7,8 @@ and constants on a 512-bit inbound stream, evaluates Lennard-Jones and
 reaction-field Coulomb forces for four-by-four atom cluster pairs, and returns
 the accumulated force on each of its 1,024 atoms as a 128-bit stream. One
 engine is hardened as a flat ASAP7 block (level ``nbe``, top module ``nbe``)
-with a 1.0 GHz core clock ``clk``. The accelerator die carries 128 engines.
+with a 1.0 GHz core clock ``clk``, and from release 1.3 at 1.2 GHz. The
+accelerator die carries 128 engines.
 
 Every result is defined bit for bit by this document, and the reference model
 in ``model/`` implements exactly these rules. Force sums wrap modulo 2^40, so
@@ -614,7 +615,8 @@ Clock, reset and modes
 ----------------------
 
 There is one clock, ``clk``, entering on the west edge. In mode ``func`` it
-runs at 1.000 ns with 30 ps setup and 8 ps hold uncertainty and 5% OCV.
+runs at 1.000 ns (0.833 ns from release 1.3) with 30 ps setup and 8 ps hold
+uncertainty and 5% OCV.
 Setup is closed at SS (0.63 V, 100 C) and hold at SS and FF. In mode
 ``shift`` the same port runs at 10 ns with ``scan_en`` held at 1.
 
@@ -745,6 +747,160 @@ given in the run records.
 Release 1.2 is a new implementation through the whole flow with the outline,
 the pins and their order, and the SRAM places of 1.0.
 
+Speed grade of release 1.3
+--------------------------
+
+Release 1.3 runs the function of 1.2 at a period of 833 ps (1.2 GHz), so
+that an engine takes one 64-byte beat a cycle from an HBM3E channel at 9.6
+Gb/s a pin. The outline, the pins and their order, the SRAMs and their
+places are those of 1.0 and 1.2, so the block drops into the same slot.
+Uncertainty (30 ps setup, 8 ps hold), OCV (5%), the corners and mode
+``shift`` at 100 MHz are as before. The port budgets keep 1.0's split of
+each period (section Ports and budgets).
+
+Stage budget at 833 ps
+~~~~~~~~~~~~~~~~~~~~~~
+
+At SS a path between two scan flops has the period less 30 ps of
+uncertainty, about 42 ps of the capturing flop's setup and 65 to 80 ps of
+the launching flop's clock-to-output, with the 5% late derate on all of it:
+about 650 ps of logic and wire, against about 840 ps at 1.0 GHz, less any
+clock skew between the two flops. A full-adder level costs 25 to 45 ps in
+the cells that synthesis picks at this period (majority and full-adder
+cells in SLVT and LVT), so a stage still holds a carry-save tree of about
+eight levels or one carry-propagate add of 40 to 48 bits.
+
+Where the time goes
+~~~~~~~~~~~~~~~~~~~
+
+Timed against the 1.3 clock and budgets with no new layout (``make
+fast-baseline``, the constraints of ``constraints/fast``), the routed 1.2
+block misses setup at SS by 148.2 ps. Register to register misses by
+148.2 ps, SRAM inputs by 23.9 ps, clock-gate enables by 14.1 ps and inputs
+by 7.4 ps; every lane stage but 4 and 5 misses by 96 to 148 ps, and so do
+the scatter (128.9 ps), the reducer (120.4 ps) and the parser (37.5 ps).
+Both halves of the stall path still pass: the decision by +46.5 ps and the
+distribution by +99.6 ps, with the SRAM gate enables at +206.9 ps.
+
+That netlist was synthesised, placed and repaired for 1.0 ns. Where a path
+met 1.0 ns, the tools kept its smaller and slower cells: synthesis for 1.0
+ns counts 51,280 cells with 10.2% SLVT, and the routed 1.2 block 64,850
+with 10.3%. The same RTL synthesised for 833 ps counts 53,648 cells with
+15.9% SLVT, and with placement and repair against 833 ps it meets the
+period at placement (+13.3 ps at SS with scan flops, clock gates, OCV and
+uncertainty in) and after routing (+7.5 ps, run 18).
+
+The plan: no new stage
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 keeps the RTL of 1.2 unchanged and reaches 833 ps by
+synthesising, placing and repairing for that period. A stage added to a
+lane would give every pair a cycle more of latency, move the tags E to E-3
+against the issue, and change the cycle counts that the cycle model and the
+rule checks fix, for slack that the routed block does not need: run 18
+meets every path group at SS. No unit changes, so the depth, the tags, the
+flush rules, the drain's idle test, the post-reset clear, the cycle counts
+and the sustained rate in cycles are those of 1.2, and the locked bench,
+model, cases and rule checks hold as they stand.
+
+The lane stages keep the work of the table in section Lane pipeline. At 833
+ps, routed (run 18), their worst setup slack at SS is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work and levels
+     - 1.2 block at 833 ps (lane 0, lane 1)
+     - run 18 (lane 0, lane 1)
+   * - 1
+     - i and j atom select, 32-bit subtract
+     - -131.2, -131.1
+     - +41.2, +27.0
+   * - 2
+     - squares to carry-save, 7 levels; parameter products
+     - -123.8, -133.9
+     - +27.8, +18.0
+   * - 3
+     - 32-bit add, cutoff compare, address and fraction
+     - -100.4, -96.2
+     - +29.9, +23.5
+   * - 4
+     - table address through the re-read multiplexer
+     - +393.9, +384.5
+     - +476.3, +385.3
+   * - 5
+     - table word registered
+     - +173.9, +481.8
+     - +194.5, +475.9
+   * - 6
+     - interpolation products to carry-save, 6 levels
+     - -99.4, -96.9
+     - +27.7, +38.2
+   * - 7
+     - 41-bit add of the values
+     - -128.1, -131.8
+     - +7.5, +23.0
+   * - 8
+     - combination products, Booth coded, 8 levels
+     - -148.2, -144.7
+     - +15.1, +15.7
+   * - 9
+     - 48-bit add, round, saturate
+     - -102.3, -116.6
+     - +26.8, +17.0
+   * - 10
+     - component products, Booth coded, 5 levels
+     - -120.6, -122.6
+     - +25.3, +22.2
+   * - 11
+     - 48-bit add and round
+     - -129.2, -129.3
+     - +15.9, +20.4
+   * - 12
+     - reducer accumulators, three-input 40-bit add
+     - -120.4 (reducer)
+     - +41.4 (reducer)
+
+The rest of the 1.3 timing, each from run 18 at SS:
+
+- Scatter. The read-add-write's add in ``t+2``, from the registered SRAM
+  word and the delta to ``write_sum``, is a 40-bit add alone in its cycle.
+  The scatter's worst endpoint meets 833 ps by +10.5 ps, and the RAW keeps
+  its four cycles.
+- Stall path. The decision uses the tags E and E-1 and the RAW and flush
+  state as before, each from a register, and meets its cycle by +93.1 ps.
+  The distribution from the three stall copies meets it by +123.6 ps, with
+  the SRAM gate enables as their own class at +123.6 ps, the held units'
+  clock-gate enables at +239.2 ps and the SRAM address and enable pins at
+  +136.7 ps. Neither half needs a value registered a cycle earlier or more
+  copies of the stall register.
+- SRAM address and enable paths. Register to SRAM input meets 833 ps by
+  +64.9 ps, SRAM output to register by +218.0 ps. Hold at the SRAM inputs
+  at FF closes down to x0.771 of the SDC's clock-to-output with the hold
+  time up to x1.296.
+- i-cluster broadcast. The i atom select by ``a`` from the i-cluster
+  register into each lane's subtract is in lane stage 1, +41.2 and +27.0 ps.
+- Parser input path. ``in_valid`` and ``in_data`` with 375 ps of input
+  delay meet their flops by +60.7 ps (input to register).
+
+Cycles, rate and latency
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+No register is added or removed, so every cycle count is that of 1.2: the
+twelve lane stages, the four cycles of a RAW, the one cycle of a stall, the
+256 cycles of the post-reset clear and the cycles from a pair list's header
+to the drain's first word. The sustained rate on the water-box workload is therefore
+the same percentage of peak (section Sustained rate), and in time every
+count is 833 ps a cycle, 1.2 times as fast.
+
+Power
+~~~~~
+
+At the 1.2 energy a cycle the block would draw 73.1 mW at 1.2 GHz. The
+goal is at most 79 mW on the workload at TT. Run 18's figure is in the run
+records.
+
 Scan
 ----
 
@@ -855,6 +1011,14 @@ share of one period.
 ``force_ready`` drives the output register's load enable and the skid select
 through a buffer tree of about 130 loads, which fits in the 500 ps left after
 its budget. Inputs are driven by a ``BUFx4`` cell and outputs carry 5 fF.
+
+Release 1.3 keeps the same split of its 833 ps period (``constraints/fast``):
+``in_data`` and ``in_valid`` 375 ps of input delay, ``in_ready`` 417 ps of
+output delay, ``force_data`` and ``force_valid`` 333 ps of output delay,
+``force_ready`` 417 ps of input delay, ``rst_n`` and the functional-mode
+``scan_in`` and ``scan_out`` 417 ps, and ``scan_en`` 167 ps. In mode
+``shift`` the scan ports keep 4,000 ps and the functional ports their 1.3
+budgets.
 
 Size
 ----
@@ -1023,3 +1187,11 @@ Changes
      - the SRAM clock pins drew 26.9 of the block's 81.65 mW on the
        workload at every edge, whatever the enable, against a goal of
        66 mW
+   * - 1.3
+     - the 1.2 function, RTL and cycle counts at a period of 833 ps
+       (1.2 GHz), with port budgets that keep 1.0's split of each period
+       (section Speed grade of release 1.3); a new implementation,
+       synthesised, placed and repaired for 833 ps, with the outline, pins,
+       pin order and SRAM places of 1.0
+     - a die that pairs the engines with HBM3E stacks at 9.6 Gb/s a pin
+       needs one 64-byte beat a cycle, which takes a 1.2 GHz core clock
