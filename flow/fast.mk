@@ -52,7 +52,7 @@ $(FAST_RESULTS)/6_final.gds: $(FAST_SRC)/applied FORCE
 # The project's checks of 1.0, run on the 1.3 layout and netlists, and the
 # placed timing that judges each idea before detailed routing
 FAST_CHECKS := clock-report path-report stall-slack sram-margin slvt-share check-routed reset-x place-report \
-	check-floorplan picture picture-routed
+	check-floorplan check-floorplan-fault flow-ci picture picture-routed
 FAST_NETLIST_CHECKS := equiv scan-shift
 
 .PHONY: $(addprefix fast-,$(FAST_CHECKS) $(FAST_NETLIST_CHECKS))
@@ -71,3 +71,40 @@ FAST_BASELINE := $(FAST_BUILD)/baseline
 
 fast-baseline: $(LP_SRC)/applied
 	@$(LP_MAKE) path-report stall-slack SDC_DIR=$(FAST_SDC_DIR) REPORTS=$(FAST_BASELINE) STALL_LOGS=$(FAST_BASELINE)
+
+fast-power-sources: $(FAST_SRC)/applied
+	@$(FAST_MAKE) power-sources POWER_TOML=signoff/nbe_fast.toml
+
+# Views of release 1.3 by the rules of 1.0, in build/fast/handoff
+FAST_HANDOFF := $(FAST_BUILD)/handoff
+
+.PHONY: fast-power-sources fast-handoff-views fast-lef-check
+
+fast-handoff-views: $(FAST_SRC)/applied
+	@$(FAST_MAKE) handoff-views RUN="$(RUN)"
+
+# the abstract of 1.3 must drop into the top in place of that of 1.0
+fast-lef-check:
+	python3 $(REPO_DIR)/scripts/compare_lef.py $(HANDOFF)/nbe.lef $(FAST_HANDOFF)/nbe.lef
+
+# The 1.3 synthesis against the RTL of 1.2, whose units 1.3 keeps, with
+# clock gates standing for the enables of what they clock; the same netlist
+# must differ from the 1.1 RTL, whose SRAM clocks are not gated.
+FAST_CHECK_DIR := $(FAST_BUILD)/checks
+FAST_EQUIV_ENV = LIBS="$(SLOW_LIBS)" SYNTH_DIR=$(FAST_BUILD)/synth THREADS=$(CHECK_THREADS) WALL_S=$(EQUIV_WALL_S)
+
+.PHONY: fast-equiv-release fast-equiv-release-fault fast-power-breakdown
+
+fast-equiv-release: $(FAST_SRC)/applied
+	@$(FAST_MAKE) synth
+	@RTL_FILES="$(LP_RTL_FILES)" $(FAST_EQUIV_ENV) $(EQUIV_RELEASE_SCRIPT) $(FAST_BUILD)/synth/nbe.v \
+		$(FAST_CHECK_DIR)/equiv_release equivalent
+
+fast-equiv-release-fault: $(FAST_SRC)/applied
+	@$(FAST_MAKE) synth
+	@RTL_FILES="$(ECO_RTL_FILES)" $(FAST_EQUIV_ENV) $(EQUIV_RELEASE_SCRIPT) $(FAST_BUILD)/synth/nbe.v \
+		$(FAST_CHECK_DIR)/equiv_release_fault different
+
+fast-power-breakdown:
+	@$(MAKE) --no-print-directory power-breakdown POWER_SIGNOFF=$(BUILD)/signoff/nbe_fast \
+		POWER_LIMITS=signoff/nbe_fast.limits.toml

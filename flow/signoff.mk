@@ -1,8 +1,9 @@
-.PHONY: signoff signoff-base signoff-eco signoff-lp
+.PHONY: signoff signoff-base signoff-eco signoff-lp signoff-fast
 
-# Every release from a clean checkout: the 1.0 layout, the 1.1 ECO on it and
-# the 1.2 implementation, their hand-off views, the sign-off command with each configuration and the
-# project's own checks. Every item runs, whatever failed before it. A level
+# Every release from a clean checkout: the 1.0 layout, the 1.1 ECO on it, the
+# 1.2 and 1.3 implementations, their hand-off views, the sign-off command with
+# each configuration and the project's own checks. Every item runs, whatever
+# failed before it. A level
 # is signed off only when the command prints SIGNOFF PASS and every project
 # check passes: SIGNOFF OPEN fails the item and lists the pending rows. The
 # target ends with "signed off" only when every level is.
@@ -19,6 +20,11 @@ LP_SIGNOFF_OUT ?= $(BUILD)/signoff/nbe_lp
 LP_SIGNOFF_LOGS ?= $(LP_BUILD)/signoff-logs
 LP_SIGNOFF_CHECKS = lp-lef-check $(addprefix lp-,$(LP_CHECKS) $(LP_NETLIST_CHECKS)) lp-equiv-release \
 	lp-bench lp-bench-four-state lp-gate-rules lp-held-reads lp-power-breakdown
+FAST_SIGNOFF_OUT ?= $(BUILD)/signoff/nbe_fast
+FAST_SIGNOFF_LOGS ?= $(FAST_BUILD)/signoff-logs
+FAST_SIGNOFF_CHECKS = fast-lef-check $(addprefix fast-,clock-report path-report stall-slack sram-margin slvt-share \
+	check-routed reset-x $(FAST_NETLIST_CHECKS)) fast-equiv-release fast-bench fast-bench-four-state fast-gate-rules \
+	fast-held-reads fast-power-breakdown
 
 # items of one level: $(1) title, $(2) configuration, $(3) its output folder,
 # $(4) hand-off target, $(5) project checks, $(6) log folder
@@ -78,10 +84,16 @@ signoff-eco: $(ECO_RESULTS)/6_final.gds $(ECO_CASES)/generated
 signoff-lp: $(LP_RESULTS)/6_final.gds $(LP_CASES)/generated
 	@$(call SIGNOFF_LEVEL,release 1.2,signoff/nbe_lp.toml,$(LP_SIGNOFF_OUT),lp-handoff-views,$(LP_SIGNOFF_CHECKS),$(LP_SIGNOFF_LOGS))
 
+# Release 1.3 is a new implementation in build/fast, whose abstract is also
+# compared with that of 1.0.
+signoff-fast: $(FAST_RESULTS)/6_final.gds $(FAST_CASES)/generated
+	@$(call SIGNOFF_LEVEL,release 1.3,signoff/nbe_fast.toml,$(FAST_SIGNOFF_OUT),fast-handoff-views,$(FAST_SIGNOFF_CHECKS),$(FAST_SIGNOFF_LOGS))
+
 signoff: $(RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds $(ECO_CASES)/generated $(LP_RESULTS)/6_final.gds \
-		$(LP_CASES)/generated
+		$(LP_CASES)/generated $(FAST_RESULTS)/6_final.gds $(FAST_CASES)/generated
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-base || status=1; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	$(MAKE) --no-print-directory signoff-lp || status=1; \
+	$(MAKE) --no-print-directory signoff-fast || status=1; \
 	if [ $$status -eq 0 ]; then echo "signoff: signed off"; else echo "signoff: not signed off"; exit 1; fi
