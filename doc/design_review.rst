@@ -506,3 +506,410 @@ checked, nor were the shift of the 1.2 netlist's chains, a simulation of the
 insertion delay and skew of the 1.2 layout were only read from its reports.
 The four-state comparison of P3 and the 1.1 run of P2 were made once in a
 scratch folder and are not part of a make target.
+
+Release 1.3 change
+------------------
+
+The plan of release 1.3 (commit cccaf98, the Rennesa-NBE specification's
+section Speed grade of release 1.3, the 1.3 paragraph in section Ports and
+budgets and the change list entry 1.3) was read against the rest of the
+specification, the Rennesa-NBE interface and the 1.2 RTL, separately from its
+writing. The plan keeps the 1.2 RTL and reaches 833 ps by synthesis,
+placement and repair for that period. Each hazard was worked as a concrete
+case through the RTL of ``build/fast/src`` and then held against the routed
+candidate (run 18). Its path reports at SS and FF, its stall, SRAM margin and
+clock reports, its global placement log, the baseline of the routed 1.2 block
+timed at 833 ps (``make fast-baseline``) and the report of the sign-off's
+timing and power run on the candidate were read, with the constraints of both
+modes and the release 1.3 limits. None of the layout reports was made again.
+
+``make fast-bench`` passes 14 of 14 runs (the twelve sign-off runs, the
+cycles run and the stall-burst run). ``make fast-gate-rules`` passes 16 of 16
+and ``make fast-held-reads`` 13 of 13. ``make fast-bench-fault`` applies the
+fault of release 1.2 (``read_gate``) to a copy of the 1.3 RTL, and 12 of 12
+sign-off runs fail on it. All four were run with ``THREADS=8`` in the
+two-state simulator.
+
+No fault was found in the plan's claim. The 1.3 RTL is the 1.2 RTL, run 18
+meets every path group at SS and hold at SS and FF, both halves of the stall
+path pass at every corner, and the function, the cycle counts and the rate
+are those of 1.2. The faults below are in the plan's wording and figures and
+in the parts of the documents that the plan leaves at 1.2. The specification
+has not been changed, and each fix gives the proposed text.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 28 22 18
+
+   * - id
+     - hazard and case
+     - seen
+     - verdict and fix
+     - run or check
+   * - R1
+     - The 1.3 sources against 1.2. The plan rests on the 1.3 RTL being the 1.2
+       RTL, so that the results at the ports, their order and every cycle count
+       carry over. There is no patch in ``fast/``, and ``build/fast/src`` is a
+       copy of ``build/lp/src``.
+     - ``diff -r`` finds no difference between ``build/fast/src/rtl`` and
+       ``build/lp/src/rtl`` in any of the sixteen RTL files or the three macro
+       models, nor between the two source trees as a whole, bench, model and
+       cases included. The 1.0 RTL with ``eco/rtl.patch`` and ``lp/rtl.patch``
+       applied again in a scratch folder equals ``build/lp/src/rtl``. The RTL
+       files named by the sign-off's timing and power run have the hashes of
+       the files in the build folder.
+     - No fault. The function and every cycle count are those of 1.2. The bench
+       counts cycles and clocks the RTL at 1 ns, which the function does not
+       depend on, so its verdicts hold at 833 ps. The 1.3 netlist was not
+       compared with the RTL, since no equivalence run was made.
+     - ``diff -r``, the patches applied again, ``make fast-bench`` (14 of 14)
+   * - R2
+     - A conflict at each stage boundary, and the stall's one cycle at 833 ps.
+       A conflict judged in cycle t sets the three stall copies at the end of
+       t. In t+1 they must shut the six unit clock gates, behind which sit lane
+       stages 1 to 11, the sequencer, the cluster buffer, the reducer and the
+       partial sums, and turn the FIFO, coordinate and table read ports to
+       their registered address and enable. The lane stages share one gate a
+       lane, so every stall meets every lane stage boundary at once. The
+       boundaries with one side outside the held domains are the re-read
+       registers at stage 4, the table word into stage 5, the RAW issue from
+       tag E and the flush copy.
+     - In run 18's stall reports the decision meets setup by +93.1, +320.7 and
+       +442.6 ps at SS, TT and FF, and hold by +155.2, +100.8 and +70.1 ps. The
+       distribution meets setup by +123.6, +325.5 and +432.0 ps and hold by
+       +105.7, +66.4 and +34.4 ps. As a class of their own the nine SRAM gate
+       enables (all but the FIFO write gate) meet setup by +123.6, +336.9 and
+       +456.4 ps and hold by +247.5, +171.4 and +125.1 ps. The held units'
+       clock-gate enables meet setup by +239.2, +403.2 and +494.7 ps, and the
+       SRAM address and enable pins by +136.7, +325.5 and +432.0 ps with hold
+       of +119.9, +66.4 and +34.4 ps. In ``stall_burst +seed=9`` (PASS, 20,406
+       cycles) 146 bursts held 637 cycles, 16 for a bank conflict and 41 for a
+       busy flush copy, and each of 426 and 244 entries summed its 16 pairs
+       once. ``cycles +conflict_free`` issued 64 entries in 512 cycles in each
+       of its three steps.
+     - No fault in the design. Wording fault, minor. The plan quotes SS alone,
+       and says that the decision "uses the tags E and E-1". Through the flush
+       grant it also reads E-2 and E-3, and it reads the stall register, which
+       the report's start classes show at SS (tags +93.1, RAW registers +122.3,
+       flush state +102.7, stall register +175.0 ps). Proposed text: "The
+       decision reads the tags E to E-3, the RAW and flush state and the stall
+       register, each from a register, and meets its cycle by +93.1, +320.7 and
+       +442.6 ps at SS, TT and FF." The distribution's figures at TT and FF
+       should follow. At SS the SRAM gate enables are now the worst class of
+       the distribution, where the SRAM pins were in the baseline (+99.6
+       against +206.9 ps).
+     - stall reports of run 18 at SS, TT and FF read, ``make fast-bench`` and
+       ``make fast-gate-rules`` runs ``stall_burst`` and ``cycles``
+   * - R3
+     - A flush right behind a held lane request. Entries (A, X), (B, A) and (C,
+       Y). A's last tag E is taken in t, and four flushes wait at address A
+       from t+1. Banks 2 and 3 issue in t+1. Banks 0 and 1 are refused in t+1
+       to t+3, since E-3, E-2 and E-1 hold the group-end request of (B, A) to
+       those banks, in t+4 by the request itself and in t+5 to t+7 by its RAW
+       in flight. In t+7 the check finds B's last tag with flushes still
+       waiting, so t+8 is held. The flushes issue in the held cycle, where the
+       tags are not consulted, and the held request of (B, A) to banks 2 and 3
+       issues in t+9.
+     - ``nbe_j_scatter.sv`` matches the four conditions of the Rennesa-NBE
+       specification, section Requests, term by term. ``flush_busy`` holds the
+       first two, ``~lane_issue`` the third, and ``flush_ahead``, ignored while
+       ``stall_core`` is high, the fourth. The check of the next tag includes
+       the flush grant, so a flush granted in a held cycle to the held
+       request's bank and address holds it once more. In ``stall_burst`` 39
+       bursts start with a flush issued in the first held cycle and 9 at an i
+       change with a flush waiting, and ``stall +seed=3 +gaps`` passes in 7,937
+       cycles. At SS the decision from the flush state meets by +102.7 ps. The
+       bank gate enables that the grant drives have their worst paths from the
+       reducer's flush state, not from a stall copy (``u_jacc3`` +111.8,
+       ``u_jacc1`` +112.8, ``u_jacc0`` +116.5 and ``u_jacc2`` +122.9 ps).
+     - No fault. The case costs one held cycle, as section Stall says. Wording
+       fault, minor. The stall report's class of SRAM gate enables (+123.6 ps)
+       counts only paths from the stall copies, so the plan should quote the
+       bank gates' own worst slack at 833 ps, +111.8 ps from the flush state,
+       beside it.
+     - RTL read, ``make fast-bench`` run ``stall``, ``make fast-gate-rules``
+       run ``stall_burst``, SS path report read
+   * - R4
+     - A drain that must wait for every stage to empty. A list (3, 7), then a
+       drain. The parser pushes the drain's end marker, waits one cycle and
+       then samples ``seq_idle`` and ``scatter_idle`` until both are high. A
+       cycle that showed both while a pair, a flush or a RAW was still in
+       flight would send words 12 to 15 without cluster 3's sums.
+     - ``seq_idle`` needs an empty FIFO (``write_ptr`` equal to ``fetch_ptr``
+       and no fetch pending), an empty word window, no entry in stage 0 and no
+       valid bit in tag stages 1 to 11. ``scatter_idle`` needs no valid
+       capture, add or write stage and no waiting flush. The last tag E leaves
+       in t and the flushes wait from t+1. Each granted flush is in capture in
+       the cycle after its grant, and the write stage ends three cycles after
+       the grant, so no cycle in between shows idle and the first drain read
+       sees the sum. ``edges`` (seeds 6 and 10, one-entry lists then drains),
+       ``steps +seed=5`` and ``drain +seed=4 +backpressure`` (128,737 cycles,
+       two drains held at the parser behind a drain) pass. At SS the paths from
+       the sequencer into the parser, which carry its idle and ready flags to
+       the skid's take, are the parser's worst at +40.1 ps. In the baseline the
+       parser missed by 37.5 ps on the paths from the scatter.
+     - No fault. The idle test is unchanged and meets 833 ps. The plan's bullet
+       on the parser names only its input path, while its worst path at 833 ps
+       is this test (R10).
+     - RTL read, ``make fast-bench`` runs ``edges``, ``steps`` and ``drain``,
+       SS path report and baseline read
+   * - R5
+     - A reset in mid-step and the first access after it. ``rst_n`` meets
+       ``u_reset.pin_stage`` at the west edge with 417 ps of input delay, and
+       two further stages fan it out. A front end held at the reset edge takes
+       the reset one cycle after the scatter. After reset the banks' gates open
+       for the post-reset clear, and the host's reload is the first access of
+       the coordinate and table macros.
+     - ``rst_n`` into the reset pipeline meets setup by +199.7 ps at SS (+186.8
+       ps for the 1.2 block at 833 ps) and hold by +56.6 ps at SS and +22.9 ps
+       at FF. The reset copies reach the unit registers with at least +239.2 ps
+       at SS. Sign-off puts ``pin_stage``'s clock 14.1 ps ahead of the mean
+       arrival at SS, within its limit of 41.65 ps. ``reset +seed=7`` (12,578
+       cycles) cuts segment 5 in mid-step 373 cycles after the pair-list
+       header, ``stall_burst`` takes 3 resets with the stall register set at
+       the scatter's first reset edge (``reset_held_saturated`` 1), and in the
+       logs of ``make fast-gate-rules`` ``in_ready`` rose 260 cycles after
+       ``rst_n`` in every reset. The gate rules held through every reset, with
+       198 gate cycles open during reset in each ``reset`` run.
+     - No fault. The reset's cycles are those of 1.2, and the 417 ps budget has
+       +199.7 ps to spare. Wording fault outside the plan, minor. ``in_ready``
+       is ``ready_q`` ANDed with the parser's reset copy, so its output path
+       starts in the reset pipeline (+118.6 ps at SS against 417 ps), where the
+       Rennesa-NBE interface, section Ports, calls it a flop output. Proposed
+       text: "``in_ready`` is a flop output gated by the parser's reset copy."
+       The four-state runs and the check of unknown values after reset were not
+       run.
+     - SS and FF path reports and the sign-off's clock check, read, and ``make
+       fast-gate-rules`` runs ``reset`` and ``stall_burst``
+   * - R6
+     - A held SRAM re-read behind its address register. Lane L reads table
+       address A in t, and t+1 is held. The lane presents ``address_last`` (A)
+       and ``enable_last`` in t+1, the macro reads A again, and ``table_s5`` on
+       the gated clock takes the word at the end of t+2. The multiplexer's
+       select is a stall copy, so these pins belong to the distribution half,
+       and the SRAMs' clock-to-output and setup must fit in 833 ps.
+     - At SS the SRAM address and enable pins meet the stall copies by +136.7
+       ps, register to SRAM input meets by +64.9 ps
+       (``u_scatter.write_valid[1]`` to ``addr_in[6]`` of ``u_jacc1``) and SRAM
+       output to register by +218.0 ps (``u_jacc0`` into the force output
+       register). The tables reach stage 5 with +503.3 and +489.0 ps. The SRAM
+       margin report closes setup at SS up to 1.909 times the derated
+       clock-to-output and setup, 2.100 times the typical view against 2.485
+       for 1.2 at 1.0 GHz. At FF the SRAM inputs hold by +14.9 ps
+       (``u_inbound.head_data[79]`` into ``u_coord0``), down to 0.771 of the
+       derated clock-to-output with the hold time up to 1.296 times, and the
+       re-read pins hold by +34.4 ps. Words taken right after a held re-read
+       were 8 from the FIFO, 30 from the coordinates and 489 from the tables in
+       ``fifo_full +seed=11``, and 36, 60 and 253 in ``stall_burst``, as in
+       1.2. ``read_gate`` fails 12 of 12 sign-off runs.
+     - No fault. The plan's SRAM figures agree with the reports. Wording,
+       minor. The plan should add the FF hold slack at the SRAM inputs (+14.9
+       ps) and the setup margin at SS (1.909 times), the two SRAM figures that
+       bound the candidate.
+     - ``make fast-held-reads`` (13 of 13), ``make fast-gate-rules``, ``make
+       fast-bench-fault``, SRAM margin and path reports read
+   * - R7
+     - Scan through every register. Mode ``shift`` stays at 100 MHz with the
+       scan ports at 4,000 ps. The flops are chained anew after the first
+       global placement, so the chain table of 1.3 follows from run 18 and not
+       from 1.2.
+     - Run 18's global placement log gives chains 3 and 7 with 1,368 flops, not
+       inverting, and the other six with 1,367, inverting. That is 10,938
+       flops, the flop count of the 1.3 synthesis, with the lengths and
+       inversions of 1.2. The shift constraints keep the 10 ns period and 4,000
+       ps at the scan ports. Sign-off gives shift setup +5.72 ns at SS and hold
+       +10.0 ps at FF, on the scan-in paths that also bound hold in mode
+       ``func``.
+     - No fault in the design. Wording fault, minor. The plan is silent on scan
+       and section Scan ends at 1.2. Proposed text: "Release 1.3 chains the
+       same 10,938 flops anew by location. As in 1.2, chains 3 and 7 hold 1,368
+       flops and do not invert and the other six hold 1,367 and invert, but the
+       order within a chain is that of the 1.3 placement." The shift of the 1.3
+       chains and the chain check on the routed block were not run.
+     - global placement log and sign-off timing of mode ``shift``, read
+   * - R8
+     - The FIFO's two gated ports in one cycle at 833 ps. A write and a read in
+       one cycle never use one slot (P8). When the FIFO was empty, the slot
+       written in t is read in t+1, which relies on the write edge at ``wclk``
+       and the read edge at ``rclk`` one period apart, less the difference
+       between the two gated clocks.
+     - The gate rules passed 16 of 16, with both ports used in one cycle in 20
+       to 122 cycles of each run and never on one slot. At SS the two FIFO gate
+       enables meet setup by +242.2 ps and the FIFO's pins by +84.6 ps (from
+       the parser), and at FF they hold by +100.6 and +22.6 ps. All ten SRAM
+       clock pins, the FIFO's two among them, arrive between 243.0 and 256.2 ps
+       at SS.
+     - No fault. The macro's view has no timing arc from ``wclk`` to ``rclk``,
+       so the time from a write to a read of the same slot is not checked by
+       any report, in 1.3 as in 1.2. Against 833 ps the spread of about 13 ps
+       at the SRAM clock pins is small.
+     - ``make fast-gate-rules``, path and clock reports read
+   * - R9
+     - The sustained rate with the latency. The RTL and its cycles are those of
+       1.2, so the rate in cycles must be 1.2's, and every count takes 833 ps a
+       cycle.
+     - ``workload`` gives ``sustained_pct`` 99.69 with 1,255 entries in 10,071
+       cycles from the pair-list header to the first force word, against at
+       least 85 and the 99.69 of 1.2 in the sign-off records. ``cycles
+       +conflict_free`` issues 64 entries in 512 cycles and gives 543 cycles
+       from the header to the drain's first word, 452 ns at 833 ps against 543
+       ns at 1.0 GHz. The sign-off's timing and power run measured no rate, and
+       its goals check left that goal open.
+     - No fault in the rate. Wording fault, minor. "the twelve lane stages"
+       should read "the eleven register stages of a lane, with the reducer and
+       the partial sums in stage 12" (section Lane pipeline, ``LANE_LATENCY``
+       of 11). The section should quote the two counts above.
+     - ``make fast-bench`` runs ``workload`` and ``cycles``
+   * - R10
+     - The port budgets against the release 1.3 limits and 1.0's split of the
+       period. The limits bound ``in_data`` and ``in_valid`` (375 ps in),
+       ``in_ready`` (417 ps out), ``force_data`` and ``force_valid`` (333 ps
+       out) and ``force_ready`` (417 ps in) in mode ``func``. The budgets of
+       ``rst_n``, ``scan_in`` and ``scan_out`` (417 ps) and of ``scan_en`` (167
+       ps) are set by the constraints alone.
+     - The constraints of both modes carry the same figures. 45%, 50% and 40%
+       of 833 ps are 374.9, 416.5 and 333.2 ps, and 20% is 166.6 ps, so every
+       budget is 1.0's share rounded to the picosecond. At SS ``force_ready``
+       into the scatter's queue count is the worst input at +60.7 ps, and
+       ``in_valid`` and ``in_data`` meet the parser by +81.2 and +154.8 ps,
+       ``scan_in`` by +152.7 ps and ``rst_n`` by +199.7 ps. The outputs meet by
+       +118.6 ps (``in_ready``), +198.1 ps (``force_data``), +239.8 ps
+       (``force_valid``) and +105.7 ps (``scan_out``). At FF the inputs hold by
+       +13.2 ps and the outputs by +40.5 ps.
+     - No fault in the budgets. Figure fault, minor. The plan's parser bullet
+       gives ``in_valid`` and ``in_data`` +60.7 ps, which is ``force_ready``'s
+       slack. Proposed text: "``in_valid`` and ``in_data`` with 375 ps of input
+       delay meet their flops by +81.2 and +154.8 ps. The parser's worst path,
+       +40.1 ps, is the sequencer's idle and ready flags into the skid. The
+       tightest input is ``force_ready``, +60.7 ps into the scatter." Section
+       Ports and budgets says that the ``force_ready`` tree fits in "the 500 ps
+       left after its budget". Proposed addition: "In release 1.3 416 ps are
+       left, and the tree meets them by +60.7 ps at SS (run 18)."
+     - release 1.3 limits and constraints, SS and FF path reports, read
+   * - R11
+     - The stage budget at 833 ps. The plan takes 30 ps of uncertainty, about
+       42 ps of setup and 65 to 80 ps of clock-to-output under the 5% late
+       derate, and finds about 650 ps of logic and wire, against about 840 ps
+       at 1.0 GHz.
+     - (833 - 30 - 42) / 1.05 less 65 to 80 ps gives 645 to 660 ps, so "about
+       650" holds. The same sum at 1,000 ps gives 804 to 819 ps, not 840, and
+       the shorter period costs about 159 ps of logic (167 / 1.05), not 190. In
+       run 18's five worst setup paths the capturing flops' setup is 13.7 to
+       32.7 ps (24.0 ps on the worst), and clock reconvergence returns 9.6 to
+       26.5 ps. The report prints only the last two cells of each path, whose
+       delays are 22.5 to 39.8 ps (full adder, majority, XOR and XNOR cells),
+       so a level's cost was checked only in part and the launching
+       clock-to-output not at all.
+     - Figure fault, minor. Proposed text: "about 650 ps of logic and wire,
+       where the same sum gives about 810 ps at 1.0 GHz." The section Lane
+       pipeline should say that its 840 ps, 70 ps a level and SS budgets are
+       the estimates of release 1.0. Its stage 7 entry is a 41-bit add in the
+       RTL, as the plan's table has it, not 32 bits. The design is not
+       affected, since run 18 meets every stage.
+     - SS path report read, the sums above worked
+   * - R12
+     - Whether each figure of the plan's stage table and bullets measures the
+       work that its row names. A stage's figure is its worst endpoint from any
+       start.
+     - The baseline paragraph's figures (-148.2, -23.9, -14.1 and -7.4 ps by
+       group, -128.9, -120.4 and -37.5 ps for the scatter, reducer and parser,
+       and +46.5, +99.6 and +206.9 ps on the stall path) match the baseline
+       reports. All 24 lane figures and both reducer figures of the table match
+       the SS path report of run 18 and the baseline, as do the scatter (+10.5
+       ps), the stall, SRAM and placement figures (+13.3 ps) and the synthesis
+       counts (51,280 cells with 10.2% SLVT for 1.0 ns, 53,648 with 15.9% for
+       833 ps). In stage 1 the worst paths start at the sequencer, whose step
+       register gives ``a`` and ``b`` (+41.2 and +27.0 ps), and the endpoints
+       whose worst path starts at the cluster buffer's i and j registers have
+       +538.8 and +572.9 ps. In stage 4 the figures are the stall copies into
+       the re-read registers (+476.3 and +385.3 ps). In stage 5 lane 0's +194.5
+       ps is ``scan_in`` into the first flop of a chain, and lane 1's +475.9 ps
+       comes from stage 4. The table pins meet by +106.1 and +113.5 ps, worst
+       from the parser's table writes, and the table word reaches stage 5 with
+       +503.3 and +489.0 ps.
+     - Wording fault, minor. The figures are right, but the rows of stages 4
+       and 5 and the bullet on the i-cluster broadcast describe other paths.
+       Proposed note under the table: "A stage's figure is its worst endpoint
+       from any start. Stages 4 and 5 are set by the stall copies into the
+       re-read registers and by ``scan_in``. The table pins meet 833 ps by
+       +106.1 and +113.5 ps, and the table word reaches stage 5 with +503.3 and
+       +489.0 ps." Proposed bullet: "i-cluster broadcast. The select by ``a``
+       and ``b`` from the sequencer's step register into both lanes' stage 1
+       meets by +41.2 and +27.0 ps, and the paths from the i and j cluster
+       registers by at least as much."
+     - SS path report and baseline, read
+   * - R13
+     - Power, and the figures of run 18 that the plan leaves to the run
+       records.
+     - The runs table holds runs 01 to 17, with no record of run 18. The
+       sign-off's timing and power run on the candidate gives 72.97 mW on the
+       workload at TT against the goal of 79 mW (45.34 mW in the SRAMs, 5.37 mW
+       in the clock tree), with the workload clocked at 0.834 ns. 60.95 mW
+       times 1.2 is 73.1 mW, as the plan says. The same run gives setup +15.8
+       ps at SS on the scatter's add, where the flow's report gives +7.5 ps,
+       and hold +31.3 ps at SS and +10.0 ps at FF. Its verdict is FAIL because
+       it ran timing and power alone, and its goals check found no rate and no
+       die area. The routed block has 66,294 cells (taps, fill, decap and SRAMs
+       aside), 22.4% of them SLVT, counted from its final DEF.
+     - Figure fault, minor. "Run 18's figure is in the run records" is not
+       supported. Proposed text: "Sign-off timing and power on run 18 gives
+       72.97 mW on the workload at TT, setup +15.8 ps at SS and hold +10.0 ps
+       at FF." Run 18 should be recorded before the plan cites it, and section
+       Size needs the 1.3 counts.
+     - sign-off report and runs table read, cells counted in the final DEF
+   * - R14
+     - The clock tree at 833 ps. The stall distribution, SRAM hold and the port
+       budgets rest on it, and its targets of 350 ps of insertion and 80 ps of
+       skew hold at every corner.
+     - Run 18's clock reports give an insertion delay with the late derate of
+       231.9 to 260.3 ps at SS, 176.8 to 198.1 ps at TT and 146.1 to 165.1 ps
+       at FF, the SRAM clock pins at 243.0 to 256.2 ps at SS, and a skew of
+       62.5, 45.8 and 38.4 ps (27.0, 20.3 and 18.1 ps without derates). All
+       pass.
+     - No fault in the design. Wording fault, minor. Section Clock tree ends at
+       run 16, and the plan quotes nothing of the 1.3 tree. Proposed: a
+       paragraph for release 1.3 with the figures above.
+     - clock reports of run 18 at SS, TT and FF, read
+   * - R15
+     - The plan's claim that "the locked bench, model, cases and rule checks
+       hold as they stand".
+     - The 1.3 bench runs the rule file as ``lp/tb.patch`` changed it for 1.2,
+       with the bank rules on the testbench's clock. The locked file binds them
+       to the accumulator macro's clock pin, which 1.2 and 1.3 gate, and it is
+       on the pending list for that reason. ``fast/bench.mk`` keeps
+       ``fast-bench-locked-rules`` as a listed miss.
+     - Wording fault, minor. Proposed text: "the bench, model and cases of 1.2
+       and its rule checks, with the bank rules on the testbench clock as in
+       1.2, hold as they stand. The locked rule file still fails on gated
+       macros and stays on the pending list." The locked rules were not run.
+     - ``fast/bench.mk`` and the pending list, read
+   * - R16
+     - Documents that the plan leaves at 1.2.
+     - The Rennesa-NBE interface, section Ports, gives ``clk`` as the core
+       clock at 1.0 GHz in mode ``func``. The Rennesa-NBE integration notes
+       have no section on 1.3 and give the block at 1.0 GHz with the 1.0 port
+       budgets.
+     - Wording fault, minor. Proposed text for the interface: "core clock, 1.0
+       GHz in mode ``func`` up to release 1.2 and 1.2 GHz from release 1.3, 100
+       MHz in mode ``shift``". The integration notes need a section on release
+       1.3 with its budgets before hand-off.
+     - interface and integration notes, read
+
+The following were not checked. No equivalence run compared the 1.3 netlist
+with the RTL, and no simulation of the 1.3 netlist was made, so the claim of
+bit-exact results at the ports rests on the unchanged RTL, the bench runs and
+static timing. The four-state runs, the check of unknown values after reset,
+the ``held_read`` fault of ``make fast-gate-rules-fault``, the held-read
+mutants, the locked rules, the shift of the 1.3 chains, static IR, DRC, LVS,
+the hand-off views and a whole sign-off of the candidate were not run. Every
+timing, clock and power figure above was read from the reports of run 18,
+its baseline and the sign-off's timing and power run, and none was made
+again. The pins, their order and place, the die area and the places of the
+nine SRAMs were compared in the final DEFs of the routed 1.2 and 1.3 blocks
+and are identical.
+
+The proposed wording of R2, R3, R5, R6, R7 and R9 to R15 and the interface
+text of R16 was then taken into the specification and the interface. The
+integration notes' section on release 1.3 follows the routed block, and the
+checks that this review did not run are items of ``make signoff`` for
+release 1.3.

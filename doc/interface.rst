@@ -24,7 +24,8 @@ Ports
      - in
      - 1
      - west
-     - core clock, 1.0 GHz in mode ``func``, 100 MHz in mode ``shift``
+     - core clock, 1.0 GHz in mode ``func`` up to release 1.2 and 1.2 GHz from
+       release 1.3, 100 MHz in mode ``shift``
    * - ``rst_n``
      - in
      - 1
@@ -76,9 +77,10 @@ Ports
      - south
      - the receiver takes a word in this cycle
 
-Every port meets a flop at the block edge. ``in_ready``, ``force_data`` and
-``force_valid`` are flop outputs. ``force_ready`` drives the load enable of the
-force output register directly.
+Every port meets a flop at the block edge. ``force_data`` and
+``force_valid`` are flop outputs, and ``in_ready`` is a flop output gated by
+the parser's reset copy. ``force_ready`` drives the load enable of the force
+output register directly.
 
 Handshakes
 ----------

@@ -397,7 +397,7 @@ trees, and the times are estimates; placed timing is in the run records.
      - 6 levels, 450
    * - 7
      - add the values, giving F12, F6 and Fc
-     - 32-bit add, 350
+     - 41-bit add, 350
    * - 8
      - combination products ``c12*F12``, ``c6*F6``, ``qq*Fc`` or
        ``qq*k_excl``, Booth coded, to carry-save form
@@ -665,6 +665,12 @@ insertion at SS, 173.7 to 198.2 ps at TT and 143.5 to 165.4 ps at FF with
 the late derate, with the SRAM clock pins at 235.5 to 248.6 ps at SS, and a
 derated skew of 62.7, 48.7 and 41.3 ps.
 
+Release 1.3 builds the tree of 1.2 on its own placement. Run 18 gives 231.9
+to 260.3 ps of insertion at SS, 176.8 to 198.1 ps at TT and 146.1 to 165.1
+ps at FF with the late derate, with the SRAM clock pins at 243.0 to 256.2
+ps at SS, and a derated skew of 62.5, 45.8 and 38.4 ps (27.0, 20.3 and 18.1
+ps without derates).
+
 SRAM clock gating
 -----------------
 
@@ -764,11 +770,14 @@ Stage budget at 833 ps
 At SS a path between two scan flops has the period less 30 ps of
 uncertainty, about 42 ps of the capturing flop's setup and 65 to 80 ps of
 the launching flop's clock-to-output, with the 5% late derate on all of it:
-about 650 ps of logic and wire, against about 840 ps at 1.0 GHz, less any
-clock skew between the two flops. A full-adder level costs 25 to 45 ps in
-the cells that synthesis picks at this period (majority and full-adder
-cells in SLVT and LVT), so a stage still holds a carry-save tree of about
-eight levels or one carry-propagate add of 40 to 48 bits.
+about 650 ps of logic and wire, where the same sum gives about 810 ps at
+1.0 GHz, less any clock skew between the two flops. The setup times of the
+capturing flops on run 18's five worst paths are 13.7 to 32.7 ps, so the
+42 ps taken here leaves some margin. The last cells of those paths (full
+adder, majority, XOR and XNOR cells) take 22.5 to 39.8 ps each, so a stage
+still holds a carry-save tree of about eight levels or one carry-propagate
+add of 40 to 48 bits. The 840 ps, the 70 ps a level and the SS budgets of
+section Lane pipeline are the estimates of release 1.0.
 
 Where the time goes
 ~~~~~~~~~~~~~~~~~~~
@@ -800,8 +809,10 @@ against the issue, and change the cycle counts that the cycle model and the
 rule checks fix, for slack that the routed block does not need: run 18
 meets every path group at SS. No unit changes, so the depth, the tags, the
 flush rules, the drain's idle test, the post-reset clear, the cycle counts
-and the sustained rate in cycles are those of 1.2, and the locked bench,
-model, cases and rule checks hold as they stand.
+and the sustained rate in cycles are those of 1.2. The bench, model and
+cases of 1.2 and its rule checks, with the bank rules on the testbench
+clock as in 1.2, hold as they stand. The locked rule file still fails on
+gated macros and stays on the pending list.
 
 The lane stages keep the work of the table in section Lane pipeline. At 833
 ps, routed (run 18), their worst setup slack at SS is:
@@ -862,44 +873,60 @@ ps, routed (run 18), their worst setup slack at SS is:
      - -120.4 (reducer)
      - +41.4 (reducer)
 
+A stage's figure is its worst endpoint from any start. Stages 4 and 5 are
+set by the stall copies into the re-read registers and by ``scan_in``. The
+table pins meet 833 ps by +106.1 and +113.5 ps, and the table word reaches
+stage 5 with +503.3 and +489.0 ps.
+
 The rest of the 1.3 timing, each from run 18 at SS:
 
 - Scatter. The read-add-write's add in ``t+2``, from the registered SRAM
   word and the delta to ``write_sum``, is a 40-bit add alone in its cycle.
   The scatter's worst endpoint meets 833 ps by +10.5 ps, and the RAW keeps
   its four cycles.
-- Stall path. The decision uses the tags E and E-1 and the RAW and flush
-  state as before, each from a register, and meets its cycle by +93.1 ps.
-  The distribution from the three stall copies meets it by +123.6 ps, with
-  the SRAM gate enables as their own class at +123.6 ps, the held units'
-  clock-gate enables at +239.2 ps and the SRAM address and enable pins at
-  +136.7 ps. Neither half needs a value registered a cycle earlier or more
-  copies of the stall register.
+- Stall path. The decision reads the tags E to E-3, the RAW and flush
+  state and the stall register, each from a register, and meets its cycle
+  by +93.1, +320.7 and +442.6 ps at SS, TT and FF, with hold of +155.2,
+  +100.8 and +70.1 ps. The distribution from the three stall copies meets
+  it by +123.6, +325.5 and +432.0 ps, with hold of +105.7, +66.4 and +34.4
+  ps. The SRAM gate enables, as their own class, meet setup by +123.6,
+  +336.9 and +456.4 ps, and are the distribution's worst class at SS. The
+  bank gates' own worst paths come from the reducer's flush state through
+  the grants, +111.8 ps at SS. The held units' clock-gate enables meet
+  setup by +239.2 ps at SS and the SRAM address and enable pins by +136.7
+  ps. Neither half needs a value registered a cycle earlier or more copies
+  of the stall register.
 - SRAM address and enable paths. Register to SRAM input meets 833 ps by
-  +64.9 ps, SRAM output to register by +218.0 ps. Hold at the SRAM inputs
-  at FF closes down to x0.771 of the SDC's clock-to-output with the hold
-  time up to x1.296.
-- i-cluster broadcast. The i atom select by ``a`` from the i-cluster
-  register into each lane's subtract is in lane stage 1, +41.2 and +27.0 ps.
+  +64.9 ps, SRAM output to register by +218.0 ps. Setup at SS closes up to
+  1.909 times the derated clock-to-output and setup times (2.485 for 1.2
+  at 1.0 GHz). At FF the SRAM inputs hold by +14.9 ps, down to 0.771 of
+  the derated clock-to-output with the hold time up to 1.296 times.
+- i-cluster broadcast. The select by ``a`` and ``b`` from the sequencer's
+  step register into both lanes' stage 1 meets by +41.2 and +27.0 ps, and
+  the paths from the i and j cluster registers by at least as much.
 - Parser input path. ``in_valid`` and ``in_data`` with 375 ps of input
-  delay meet their flops by +60.7 ps (input to register).
+  delay meet their flops by +81.2 and +154.8 ps. The parser's worst path,
+  +40.1 ps, is the sequencer's idle and ready flags into the skid. The
+  tightest input is ``force_ready``, +60.7 ps into the scatter.
 
 Cycles, rate and latency
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 No register is added or removed, so every cycle count is that of 1.2: the
-twelve lane stages, the four cycles of a RAW, the one cycle of a stall, the
-256 cycles of the post-reset clear and the cycles from a pair list's header
-to the drain's first word. The sustained rate on the water-box workload is therefore
-the same percentage of peak (section Sustained rate), and in time every
-count is 833 ps a cycle, 1.2 times as fast.
+eleven register stages of a lane with the reducer and the partial sums in
+stage 12, the four cycles of a RAW, the one cycle of a stall, the 256
+cycles of the post-reset clear and the cycles from a pair list's header to
+the drain's first word. The workload run gives 99.69% of peak, 1,255
+entries in 10,071 cycles, as in 1.2. The conflict-free cycles run gives
+543 cycles from the header to the drain's first word, 452 ns at 833 ps
+against 543 ns at 1.0 GHz.
 
 Power
 ~~~~~
 
 At the 1.2 energy a cycle the block would draw 73.1 mW at 1.2 GHz. The
-goal is at most 79 mW on the workload at TT. Run 18's figure is in the run
-records.
+goal is at most 79 mW on the workload at TT. The sign-off's power report on
+run 18 gives 72.97 mW (runs 18 and 19).
 
 Scan
 ----
@@ -927,6 +954,11 @@ Release 1.2 chains the same 10,938 flops anew by location: chains 3 and 7
 hold 1,368 flops and do not invert, and the other six hold 1,367 and invert.
 The SRAM clock gates, like the others, take their test enable from
 ``scan_en``.
+
+Release 1.3 chains the same 10,938 flops anew by location. As in 1.2,
+chains 3 and 7 hold 1,368 flops and do not invert and the other six hold
+1,367 and invert, but the order within a chain is that of the 1.3
+placement (run 18).
 
 .. list-table::
    :header-rows: 1
@@ -1010,7 +1042,9 @@ share of one period.
 
 ``force_ready`` drives the output register's load enable and the skid select
 through a buffer tree of about 130 loads, which fits in the 500 ps left after
-its budget. Inputs are driven by a ``BUFx4`` cell and outputs carry 5 fF.
+its budget. In release 1.3, 416 ps are left, and the tree meets them by
++60.7 ps at SS (run 18). Inputs are driven by a ``BUFx4`` cell and outputs
+carry 5 fF.
 
 Release 1.3 keeps the same split of its 833 ps period (``constraints/fast``):
 ``in_data`` and ``in_valid`` 375 ps of input delay, ``in_ready`` 417 ps of
@@ -1041,6 +1075,11 @@ are SLVT.
 Release 1.2 (run 16): synthesis counts 51,280 cells, the 1.1 netlist and ten
 clock gates, with 10,938 flops. The routed block has 64,850 cells, of which
 10.3% are SLVT.
+
+Release 1.3 (run 18): synthesis of the unchanged 1.2 RTL for 833 ps counts
+53,648 cells, 2,368 more than for 1.0 ns and 7% over the plan's 50,000,
+with 10,938 flops and 15.9% of the cells SLVT. The routed block has 66,294
+cells, of which 22.4% are SLVT.
 
 .. list-table::
    :header-rows: 1

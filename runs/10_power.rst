@@ -124,9 +124,16 @@ from +32.3 to +30.4 ps. The setting was kept.
 Considered and not tried: clock gating or holding the lane pipeline
 registers on bubbles, and isolating the lanes' operands on bubbles. The lane
 registers draw 7.25 mW, but they load in every cycle that is not held, and
-on a bubble they load values that no output uses. Holding them instead
-changes the registers' contents from 1.1's, which the equivalence of 1.2 to
-1.1 at the registers forbids. No run was made.
+on a bubble they load values that no output uses. An earlier version of
+this record gave as the reason that the equivalence of 1.2 to 1.1 at the
+registers forbids holding them. That does not hold: the equivalence ran
+with registers free (below), so it compares the outputs and the SRAM pins
+and would accept registers that hold on bubbles. The reason that holds is
+that the SRAM clock gates alone met the goal of 66 mW with 5 mW to spare,
+while gating the lane stages would add a clock gate for each stage and
+lane, opened by that stage's valid bit and the stall copy, and with it new
+loads on the distribution half of the stall path and new rules for what a
+held register may show on a bubble. No run was made.
 
 Equivalence with 1.1
 --------------------
