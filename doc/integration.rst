@@ -721,6 +721,65 @@ The ``in_valid`` shortfall of section Hand-off constraints holds for 1.2. The
 stand-alone view than in the sign-off view, against 17.7 to 32.9 ps for the
 other port groups. Keep the same 28, 17 and 11 ps in hand at SS, TT and FF.
 
+Release 1.3
+-----------
+
+Release 1.3 runs the function of 1.2 at 833 ps (1.2 GHz), with the RTL of
+1.2 unchanged (Rennesa-NBE specification, section Speed grade of release
+1.3). It is a new implementation through the whole flow, synthesised,
+placed and repaired for 833 ps, with the 1.0 outline, the same pins in the
+same order and the SRAMs where 1.0 placed them. The figures below are from
+run 18 (record "Runs 18 and 19: release 1.3, 1.2 GHz").
+
+``make fast-handoff-views`` writes the views of 1.3 by the rules of section
+Hand-off views into ``build/fast/handoff``, with the same file set and a
+manifest that names the commit and run. ``make fast-lef-check`` holds the
+1.3 abstract to the 1.0 abstract, so a top built for an earlier release
+takes it in their place.
+
+What does not change for a top: the function at the ports and the order of
+the results, every latency in cycles (the cycles from a pair list's header
+to the first force word, the drain, the reset and the post-reset clear of
+256 cycles), the pins and the outline, the power pins and the M7 straps, the
+single clock port, the reset, and the scan ports and mode ``shift`` at 100
+MHz.
+
+What changes for a top:
+
+* The clock ``clk`` runs at 833 ps in mode ``func``, with the same 30 ps of
+  setup and 8 ps of hold uncertainty. Every latency in time is 0.833 of
+  1.2's.
+* The port budgets keep 1.0's split of the shorter period: ``in_data`` and
+  ``in_valid`` 375 ps of input delay, ``in_ready`` 417 ps of output delay,
+  ``force_data`` and ``force_valid`` 333 ps of output delay, ``force_ready``
+  417 ps of input delay, ``rst_n`` 417 ps, and in mode ``func`` ``scan_in``
+  and ``scan_out`` 417 ps and ``scan_en`` 167 ps. The top's own share of
+  each path shrinks by the same factor.
+* Power of the workload at TT is 72.97 mW, against 60.95 mW for 1.2 at 1.0
+  GHz and the goal of 79 mW. The SRAMs' access figures at one access a cycle
+  rise by 1.2 to 6.0, 3.6 and 1.8 mW for static IR. The figures rest on the
+  SRAMs' typical-only views and are estimates.
+* The mean arrival at the registers, from which the port budgets count, is
+  230.1 ps at SS, 175.8 ps at TT and 146.0 ps at FF in the hand-off
+  constraints of 1.3 (1.2: 222.5, 170.7 and 142.4 ps). The SRAM clock pins
+  arrive 243.0 to 256.2 ps after the edge at SS with the late derate.
+  Insertion at the registers is 231.9 to 260.3 ps at SS, 176.8 to 198.1 ps
+  at TT and 146.1 to 165.1 ps at FF, and the derated skew 62.5, 45.8 and
+  38.4 ps. A top balanced to 1.2's clock must be balanced again.
+* Setup inside the block is +15.8 ps at SS and hold +10.0 ps at FF in the
+  sign-off view, so a top that times the block flat should keep the margin
+  of section Hierarchy.
+* The chains have the lengths and parities of 1.2 (chains 3 and 7 hold
+  1,368 flops and do not invert, the other six hold 1,367 and invert), but
+  their order is new, so the top's test patterns must be generated again
+  from the 1.3 netlist.
+
+The ``in_valid`` shortfall of section Hand-off constraints is smaller in
+1.3. The read-back at SS gives ``in_valid`` 19.6 ps more setup slack in the
+stand-alone view than in the sign-off view, within the 14.7 to 20.0 ps of
+the other inputs, so the margin of 28, 17 and 11 ps kept for 1.0 to 1.2 at
+SS, TT and FF covers it.
+
 Hierarchy
 ---------
 

@@ -27,6 +27,20 @@ nbe_eco,setup_slack_ns,0.01934
 nbe_eco,synth_cells,51199
 nbe_eco,timed_endpoints,47390
 nbe_eco,wire_length_um,533322
+nbe_fast,bench_cycles,11920
+nbe_fast,bench_sustained_pct,99.69
+nbe_fast,cell_area_um2,9925.26
+nbe_fast,core_area_um2,42496.4
+nbe_fast,die_area_um2,44320.2
+nbe_fast,excepted_endpoints,0
+nbe_fast,exceptions,2
+nbe_fast,hold_slack_ns,0.009973
+nbe_fast,period_ns,0.833
+nbe_fast,power_mw,72.9732
+nbe_fast,setup_slack_ns,0.015844
+nbe_fast,synth_cells,53648
+nbe_fast,timed_endpoints,47404
+nbe_fast,wire_length_um,541518
 nbe_lp,bench_cycles,11920
 nbe_lp,bench_sustained_pct,99.69
 nbe_lp,cell_area_um2,9826.23
