@@ -189,9 +189,20 @@ SRAMs' typical-only views are estimates.
      - 0
      - 9,635, 9,695, 9,826
      - "Runs 14 to 17: release 1.2, power recovery"
+   * - 18
+     - work tree on a4dda7a
+     - the 1.2 RTL synthesised for 833 ps, whole flow, sign-off in the work tree, recorded: release 1.3 signed off
+     - +15.8 (+13.3 placed)
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0
+     - 9,925
+     - "Runs 18 and 19: release 1.3, 1.2 GHz"
 
 Runs 03 to 05 are estimated after the tree, with propagated clocks at SS and
-FF together. Runs 06 to 17 are sign-off's readings with extracted parasitics.
+FF together. Runs 06 to 18 are sign-off's readings with extracted parasitics;
+run 18's placed figure uses ideal clocks and estimated wires.
 
 ``nbe_placed.png`` shows run 02: the coordinate SRAMs in the north corners,
 the pair FIFO between the inbound pins, and the tables and accumulator banks
@@ -205,3 +216,6 @@ ECO copied into the 1.0 layout in red.
 
 ``nbe_lp_routed.png`` shows run 16's 1.2 block, routed and filled, with the
 SRAMs where 1.0 placed them.
+
+``nbe_fast_routed.png`` shows run 18's 1.3 block, routed and filled, in the
+same outline and with the SRAMs in the same places.
