@@ -797,7 +797,8 @@ ns counts 51,280 cells with 10.2% SLVT, and the routed 1.2 block 64,850
 with 10.3%. The same RTL synthesised for 833 ps counts 53,648 cells with
 15.9% SLVT, and with placement and repair against 833 ps it meets the
 period at placement (+13.3 ps at SS with scan flops, clock gates, OCV and
-uncertainty in) and after routing (+7.5 ps, run 18).
+uncertainty in) and after routing (+7.5 ps in the flow's own report, +15.8
+ps in the sign-off's, run 18).
 
 The plan: no new stage
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -805,7 +806,7 @@ The plan: no new stage
 Release 1.3 keeps the RTL of 1.2 unchanged and reaches 833 ps by
 synthesising, placing and repairing for that period. A stage added to a
 lane would give every pair a cycle more of latency, move the tags E to E-3
-against the issue, and change the cycle counts that the cycle model and the
+a cycle further from the pair's issue, and change the cycle counts that the cycle model and the
 rule checks fix, for slack that the routed block does not need: run 18
 meets every path group at SS. No unit changes, so the depth, the tags, the
 flush rules, the drain's idle test, the post-reset clear, the cycle counts
