@@ -260,3 +260,38 @@ What failed or went unchecked
   ``build/fast/src/tb/nbe_stall_burst.svh:166``). The row stays open, and
   the stall-burst run stands in, in ``make fast-bench``, its four-state run
   and CI.
+
+Run 19: clean checkout
+----------------------
+
+``make signoff`` ran from a clean checkout of commit 7ba8438 beside the
+locked limits, in its own build folder, on 8 threads, in 78 minutes. It
+rebuilt 1.0, the 1.1 ECO, 1.2 and 1.3 from the RTL and the patches:
+
+.. code-block:: text
+
+   release 1.0: 13 passed, 0 failed      SIGNOFF PASS nbe: 29 passed
+   release 1.1: 14 passed, 0 failed      SIGNOFF PASS nbe_eco: 31 passed
+   release 1.2: 18 passed, 0 failed      SIGNOFF PASS nbe_lp: 31 passed
+   release 1.3: 18 passed, 0 failed      SIGNOFF PASS nbe_fast: 31 passed; not applicable: antenna, rebuilt, levels
+   signoff: signed off
+
+The final DEFs of 1.0 (``d7563705...``), 1.1 (``78ae8914...``) and 1.2
+(``08c437c4...``) are byte-identical to run 17's, and that of 1.3
+(``1601b1c7...``) to run 18's, so every 1.3 figure above holds for run 19,
+and the record check compared them with ``runs/signoff.csv``. The 1.3 views
+were written again in the same build with the run named in the manifest
+(``make fast-handoff-views RUN=19``), and ``make fast-lef-check`` passed:
+665 pins in the same order, direction, layers and shapes, and the same
+outline and obstructions as 1.0.
+
+``signoff run signoff/nbe_fast.toml --release``, run once on the same build
+after ``make signoff``, printed:
+
+.. code-block:: text
+
+   SIGNOFF PASS nbe_fast: 31 passed; not applicable: antenna, rebuilt, levels
+
+At the release bars the design's own bench caught 28 of 30 mutants
+(survivors 4 and 16) and 17 of 20 control mutants (survivors 91, 92 and 95),
+as in 1.2.

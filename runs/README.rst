@@ -199,9 +199,19 @@ SRAMs' typical-only views are estimates.
      - 0
      - 9,925
      - "Runs 18 and 19: release 1.3, 1.2 GHz"
+   * - 19
+     - 7ba8438
+     - make signoff, clean checkout, all four signed off: release 1.3
+     - +24.1 (1.0), +19.3 (1.1), +30.4 (1.2), +15.8 (1.3)
+     - 0
+     - +9.9, +9.9, +10.0, +10.0 (FF)
+     - 0
+     - 0
+     - 9,635, 9,695, 9,826, 9,925
+     - "Runs 18 and 19: release 1.3, 1.2 GHz"
 
 Runs 03 to 05 are estimated after the tree, with propagated clocks at SS and
-FF together. Runs 06 to 18 are sign-off's readings with extracted parasitics;
+FF together. Runs 06 to 19 are sign-off's readings with extracted parasitics;
 run 18's placed figure uses ideal clocks and estimated wires.
 
 ``nbe_placed.png`` shows run 02: the coordinate SRAMs in the north corners,
