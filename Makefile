@@ -234,7 +234,8 @@ power-sources: $(RESULTS)/6_final.gds
 
 # Checks of the placed block. Cells of a global placement still overlap the
 # halos until they are legalized, so the checks read the detailed placement.
-CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --config flow/config.mk --platform $(PLATFORM_DIR) \
+FLOORPLAN_RULES ?= --config flow/config.mk
+CHECK_FLOORPLAN = python3 scripts/check_floorplan.py $(FLOORPLAN_RULES) --platform $(PLATFORM_DIR) \
 	--floorplan $(RESULTS)/2_floorplan.def
 
 check-floorplan: $(RESULTS)/3_5_place_dp.def
@@ -356,6 +357,8 @@ include flow/eco_layout.mk
 include tb/eco_bench.mk
 include flow/lp.mk
 include flow/fast.mk
+include flow/compact.mk
+include scripts/area_budget.mk
 include lp/bench.mk
 include lp/held_reads.mk
 include fast/bench.mk

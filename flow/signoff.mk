@@ -1,7 +1,7 @@
-.PHONY: signoff signoff-base signoff-eco signoff-lp signoff-fast
+.PHONY: signoff signoff-base signoff-eco signoff-lp signoff-fast signoff-compact
 
 # Every release from a clean checkout: the 1.0 layout, the 1.1 ECO on it, the
-# 1.2 and 1.3 implementations, their hand-off views, the sign-off command with
+# 1.2, 1.3 and 1.4 implementations, their hand-off views, the sign-off command with
 # each configuration and the project's own checks. Every item runs, whatever
 # failed before it. A level
 # is signed off only when the command prints SIGNOFF PASS and every project
@@ -25,6 +25,10 @@ FAST_SIGNOFF_LOGS ?= $(FAST_BUILD)/signoff-logs
 FAST_SIGNOFF_CHECKS = fast-lef-check $(addprefix fast-,clock-report path-report stall-slack sram-margin slvt-share \
 	check-routed reset-x $(FAST_NETLIST_CHECKS)) fast-equiv-release fast-bench fast-bench-four-state fast-gate-rules \
 	fast-held-reads fast-power-breakdown
+COMPACT_SIGNOFF_OUT ?= $(BUILD)/signoff/nbe_compact
+COMPACT_SIGNOFF_LOGS ?= $(COMPACT_BUILD)/signoff-logs
+COMPACT_SIGNOFF_CHECKS = compact-lef-check $(addprefix compact-,clock-report path-report stall-slack sram-margin \
+	slvt-share check-routed reset-x $(COMPACT_NETLIST_CHECKS)) compact-same-synthesis compact-power-breakdown
 
 # items of one level: $(1) title, $(2) configuration, $(3) its output folder,
 # $(4) hand-off target, $(5) project checks, $(6) log folder
@@ -89,11 +93,17 @@ signoff-lp: $(LP_RESULTS)/6_final.gds $(LP_CASES)/generated
 signoff-fast: $(FAST_RESULTS)/6_final.gds $(FAST_CASES)/generated
 	@$(call SIGNOFF_LEVEL,release 1.3,signoff/nbe_fast.toml,$(FAST_SIGNOFF_OUT),fast-handoff-views,$(FAST_SIGNOFF_CHECKS),$(FAST_SIGNOFF_LOGS))
 
+# Release 1.4 is a new implementation in build/compact on the 1.3 RTL, whose
+# abstract keeps the pins of 1.0 at new places.
+signoff-compact: $(COMPACT_RESULTS)/6_final.gds $(FAST_CASES)/generated
+	@$(call SIGNOFF_LEVEL,release 1.4,signoff/nbe_compact.toml,$(COMPACT_SIGNOFF_OUT),compact-handoff-views,$(COMPACT_SIGNOFF_CHECKS),$(COMPACT_SIGNOFF_LOGS))
+
 signoff: $(RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds $(ECO_CASES)/generated $(LP_RESULTS)/6_final.gds \
-		$(LP_CASES)/generated $(FAST_RESULTS)/6_final.gds $(FAST_CASES)/generated
+		$(LP_CASES)/generated $(FAST_RESULTS)/6_final.gds $(FAST_CASES)/generated $(COMPACT_RESULTS)/6_final.gds
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-base || status=1; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	$(MAKE) --no-print-directory signoff-lp || status=1; \
 	$(MAKE) --no-print-directory signoff-fast || status=1; \
+	$(MAKE) --no-print-directory signoff-compact || status=1; \
 	if [ $$status -eq 0 ]; then echo "signoff: signed off"; else echo "signoff: not signed off"; exit 1; fi

@@ -16,8 +16,8 @@ PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 SCAN_FLOP = re.compile(r"^SDF[HL]x")
 
 EDGES = [
-    ("in_", "north", ("u_coord0", "u_coord1")),
-    ("force_", "south", ("u_jacc1", "u_jacc2")),
+    ("in_", "north", [("u_coord0", "u_coord1")]),
+    ("force_", "south", [("u_jacc1", "u_jacc2")]),
     ("clk", "west", None),
     ("rst_n", "west", None),
     ("scan_", "west", None),
@@ -28,13 +28,21 @@ class Unreadable(Exception):
     pass
 
 
-def read_settings(path):
-    settings = {}
+def collect_settings(path, settings):
     with open(path) as handle:
         for line in handle:
+            included = re.match(r"^\s*include\s+\$\(dir \$\(lastword \$\(MAKEFILE_LIST\)\)\)(\S+)\s*$", line)
+            if included:
+                collect_settings(os.path.join(os.path.dirname(path), included.group(1)), settings)
+                continue
             match = re.match(r"^\s*(?:export\s+)?([A-Z0-9_]+)\s*=\s*(.*?)\s*$", line)
             if match:
                 settings[match.group(1)] = match.group(2)
+
+
+def read_settings(path):
+    settings = {}
+    collect_settings(path, settings)
     needed = ["CORE_UTILIZATION_TARGET", "CORE_ASPECT", "CORE_MARGIN", "MACRO_ROWS_HALO_X",
               "MACRO_ROWS_HALO_Y", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "SCAN_CHAINS"]
     missing = [name for name in needed if name not in settings]
@@ -310,14 +318,14 @@ def check_halos(report, design, sizes, boxes):
                 else f"{len(inside)} cells in halos, such as {', '.join(inside[:3])}")
 
 
-def check_pins(report, design, boxes):
+def check_pins(report, design, boxes, edges):
     dbu = design["dbu"]
     die = design["die"]
     extents = {wrapper_of(name): box for name, box in boxes.items()}
     wrong = []
     counted = 0
     for name, pin in sorted(design["pins"].items()):
-        rule = next((rule for rule in EDGES if name.startswith(rule[0])), None)
+        rule = next((rule for rule in edges if name.startswith(rule[0])), None)
         if rule is None:
             wrong.append(f"{name} has no edge rule")
             continue
@@ -331,14 +339,14 @@ def check_pins(report, design, boxes):
         if edge != rule[1] or distances[edge] > dbu:
             wrong.append(f"{name} on the {edge} edge")
         elif rule[2]:
-            left, right = extents[rule[2][0]][2], extents[rule[2][1]][0]
-            if not left < pin["x"] < right:
-                wrong.append(f"{name} outside {rule[2][0]}..{rule[2][1]}")
+            if not any(extents[west][2] < pin["x"] < extents[east][0] for west, east in rule[2]):
+                wrong.append(f"{name} outside {' and '.join(f'{west}..{east}' for west, east in rule[2])}")
         if pin["layer"] not in SIGNAL_LAYERS:
             wrong.append(f"{name} on {pin['layer']}")
+    force = " or ".join(f"{west[2:]} and {east[2:]}" for west, east in edges[1][2])
     report.item("pins", not wrong and counted == len(design["pins"]),
                 f"{counted} signal pins on their edges: inbound north between the coordinate SRAMs, "
-                f"force south between jacc1 and jacc2, clock, reset and scan west"
+                f"force south between {force}, clock, reset and scan west"
                 if not wrong else f"{len(wrong)} misplaced, such as {', '.join(wrong[:4])}")
 
 
@@ -446,6 +454,7 @@ def main():
     parser.add_argument("--placed", required=True, help="DEF after global or detailed placement")
     parser.add_argument("--chains", required=True, help="chain file written at stitching")
     parser.add_argument("--routed", action="store_true", help="the placed DEF is routed and filled")
+    parser.add_argument("--force-channels", help="macro pairs round the force pins, such as u_jacc0:u_jacc1,u_jacc2:u_jacc3")
     arguments = parser.parse_args()
 
     report = Report()
@@ -466,7 +475,11 @@ def main():
         check_outline(report, floorplan, sizes, settings, core)
         boxes = check_macros(report, placed, sizes, settings, core)
         check_halos(report, placed, sizes, boxes)
-        check_pins(report, placed, boxes)
+        edges = EDGES
+        if arguments.force_channels:
+            channels = [tuple(pair.split(":")) for pair in arguments.force_channels.split(",")]
+            edges = [(prefix, edge, channels if prefix == "force_" else stretch) for prefix, edge, stretch in EDGES]
+        check_pins(report, placed, boxes, edges)
         check_layers(report, placed, settings)
         check_chains(report, placed, settings, chains, order)
         if arguments.routed:

@@ -190,11 +190,86 @@ def compare(reference, candidate):
     return faults
 
 
+def edge_of(box, size):
+    """The edge of the outline that a pin shape touches."""
+    width, height = size
+    touching = [name for name, hit in (("west", box[0] == 0), ("east", box[2] == width),
+                                       ("south", box[1] == 0), ("north", box[3] == height)) if hit]
+    return touching[0] if len(touching) == 1 else None
+
+
+def shape_sizes(ports):
+    return [(layer, item[0], item[1][2] - item[1][0], item[1][3] - item[1][1]) for port in ports
+            for layer, items in port for item in items if item[0].startswith("RECT")]
+
+
+def compare_placed_anew(reference, candidate, area_goal):
+    """Pins keep name, order, direction, use, layers, shape sizes and edge; the outline may change."""
+    faults = []
+    scale = reference["scale"]
+    if candidate["scale"] != scale:
+        return [f"database units {candidate['scale']} where the reference has {scale}"]
+    for key in ("CLASS", "FOREIGN", "SITE", "SYMMETRY"):
+        if reference.get(key) != candidate.get(key):
+            faults.append(f"{key}: {candidate.get(key)} where the reference has {reference.get(key)}")
+    if reference.get("ORIGIN") != candidate.get("ORIGIN"):
+        faults.append(f"ORIGIN: {microns(candidate.get('ORIGIN', ()), scale)} where the reference has "
+                      f"{microns(reference.get('ORIGIN', ()), scale)}")
+    width, height = candidate["SIZE"]
+    area = width * height / scale / scale
+    if area_goal is not None and area > area_goal:
+        faults.append(f"SIZE: {microns(candidate['SIZE'], scale, ' x ')} um is {area:.1f} um2, over the goal of "
+                      f"{area_goal:g} um2")
+    if width <= height:
+        faults.append(f"SIZE: {microns(candidate['SIZE'], scale, ' x ')} um has its long edge north-south")
+
+    old_pins = [pin["name"] for pin in reference["pins"]]
+    new_pins = [pin["name"] for pin in candidate["pins"]]
+    if old_pins != new_pins:
+        missing = [name for name in old_pins if name not in new_pins]
+        added = [name for name in new_pins if name not in old_pins]
+        faults.append(f"pins: {len(missing)} missing, {len(added)} added or the order differs "
+                      f"({' '.join((missing + added)[:SHOWN])})")
+        return faults
+    old_by_name = {pin["name"]: pin for pin in reference["pins"]}
+    for pin in candidate["pins"]:
+        old = old_by_name[pin["name"]]
+        for key in ("DIRECTION", "USE", "SHAPE"):
+            if old.get(key, "") != pin.get(key, ""):
+                faults.append(f"pin {pin['name']}: {key} {pin.get(key, '') or 'none'} where the reference has "
+                              f"{old.get(key, '') or 'none'}")
+        # supply straps span the outline, so only their layers must match
+        if pin.get("USE", "SIGNAL") in ("POWER", "GROUND"):
+            if {size[0] for size in shape_sizes(old["ports"])} != {size[0] for size in shape_sizes(pin["ports"])}:
+                faults.append(f"pin {pin['name']}: straps on other layers than the reference's")
+            continue
+        if shape_sizes(old["ports"]) != shape_sizes(pin["ports"]):
+            faults.append(f"pin {pin['name']}: shapes of another layer or size than the reference's")
+            continue
+        old_edges = {edge_of(item[1], reference["SIZE"]) for port in old["ports"] for _, items in port
+                     for item in items if item[0].startswith("RECT")}
+        new_edges = {edge_of(item[1], candidate["SIZE"]) for port in pin["ports"] for _, items in port
+                     for item in items if item[0].startswith("RECT")}
+        if None in new_edges or old_edges != new_edges:
+            faults.append(f"pin {pin['name']}: on the {' '.join(sorted(str(edge) for edge in new_edges))} edge "
+                          f"where the reference has {' '.join(sorted(str(edge) for edge in old_edges))}")
+
+    old_layers = [layer for layer, _ in reference["OBS"]]
+    new_layers = [layer for layer, _ in candidate["OBS"]]
+    if old_layers != new_layers:
+        faults.append(f"obstructions on {' '.join(new_layers) or 'no layer'} where the reference has "
+                      f"{' '.join(old_layers) or 'no layer'}")
+    return faults
+
+
 def main():
     parser = argparse.ArgumentParser(description="Compare a block abstract with a reference abstract.")
     parser.add_argument("reference")
     parser.add_argument("candidate")
     parser.add_argument("--macro", default="nbe")
+    parser.add_argument("--placed-anew", action="store_true",
+                        help="the outline and the pins' places may change; edges, order, layers and shapes may not")
+    parser.add_argument("--area-goal", type=float, help="largest outline area in um2, with --placed-anew")
     args = parser.parse_args()
 
     try:
@@ -204,7 +279,10 @@ def main():
         print(f"FAIL lef: {error}")
         return 1
 
-    faults = compare(reference, candidate)
+    if args.placed_anew:
+        faults = compare_placed_anew(reference, candidate, args.area_goal)
+    else:
+        faults = compare(reference, candidate)
     for fault in faults:
         print(f"FAIL lef: {fault}")
     if faults:
@@ -213,6 +291,15 @@ def main():
 
     signals = sum(1 for pin in candidate["pins"] if pin.get("USE", "SIGNAL") not in ("POWER", "GROUND"))
     scale = candidate["scale"]
+    if args.placed_anew:
+        width, height = candidate["SIZE"]
+        print(f"PASS lef: {args.macro} {microns(candidate['SIZE'], scale, ' x ')} um "
+              f"({width * height / scale / scale:.1f} um2"
+              + (f", goal {args.area_goal:g}" if args.area_goal is not None else "")
+              + f"), {len(candidate['pins'])} pins ({signals} signal) in the reference's order, direction, use, "
+              f"layers and shape sizes, each signal pin on its reference edge, obstructions on "
+              f"{len(candidate['OBS'])} layers as in {args.reference}")
+        return 0
     print(f"PASS lef: {args.macro} {microns(candidate['SIZE'], scale, ' x ')} um at origin "
           f"{microns(candidate['ORIGIN'], scale)}, "
           f"{len(candidate['pins'])} pins ({signals} signal) in the same order, direction, use, layers and shapes, "

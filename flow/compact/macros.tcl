@@ -1,0 +1,90 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_left [expr {double([$core xMin]) / $dbu}]
+set core_bottom [expr {double([$core yMin]) / $dbu}]
+set core_right [expr {double([$core xMax]) / $dbu}]
+set core_top [expr {double([$core yMax]) / $dbu}]
+set halo $::env(MACRO_ROWS_HALO_X)
+
+# SRAMs by wrapper instance
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set wrapper [lindex [split [$inst getName] "./"] 0]
+    set sram($wrapper) $inst
+  }
+}
+foreach wrapper {u_coord0 u_coord1 u_jacc0 u_jacc1 u_jacc2 u_jacc3 u_table0 u_table1 u_pairfifo} {
+  if {![info exists sram($wrapper)]} {
+    utl::error FLW 901 "No macro found under $wrapper."
+  }
+}
+proc macro_size {inst} {
+  set master [$inst getMaster]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]
+}
+
+# Pins sit on the left edge (R0), so MY turns them east. The halo is a hard
+# placement blockage round the macro, which the placers keep clear.
+proc put_macro {inst x y orientation} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+  set block [ord::get_db_block]
+  set halo [expr {round($::env(MACRO_ROWS_HALO_X) * [$block getDbUnitsPerMicron])}]
+  set box [$inst getBBox]
+  odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+}
+
+# coordinate SRAMs in the north corners, pins facing the middle
+lassign [macro_size $sram(u_coord0)] coord_width coord_height
+put_macro $sram(u_coord0) $core_left [expr {$core_top - $coord_height}] MY
+put_macro $sram(u_coord1) [expr {$core_right - $coord_width}] [expr {$core_top - $coord_height}] R0
+
+# pair FIFO against the north edge in the middle, under the inbound pins
+lassign [macro_size $sram(u_pairfifo)] fifo_width fifo_height
+set middle [expr {($core_left + $core_right) / 2}]
+set fifo_x [expr {0.054 * round(($middle - $fifo_width / 2) / 0.054)}]
+put_macro $sram(u_pairfifo) $fifo_x [expr {$core_top - $fifo_height}] R0
+
+# Every 84 um macro needs a column of its own, since two of them don't fit
+# one above the other. The south row between the corner SRAMs' columns is
+# table0 jacc0 | jacc1 jacc2 | jacc3 table1, with backs touching halo to
+# halo. Each table faces outwards, towards the rows under a corner SRAM, and
+# the banks share two channels. The gap beside each corner column leaves a
+# slot of rows between the halos for the table's clock gate, and routes for
+# the pins of the table and the corner SRAM that face each other across it.
+lassign [macro_size $sram(u_jacc0)] bank_width bank_height
+set row_left [expr {$core_left + $coord_width}]
+set row_right [expr {$core_right - $coord_width}]
+set edge_gap $::env(NBE_EDGE_GAP)
+set fixed_width [expr {6 * $bank_width + 3 * 2 * $halo + 2 * $edge_gap}]
+set channel [expr {0.054 * floor(($row_right - $row_left - $fixed_width) / 2 / 0.054)}]
+
+# Below 10 um of rows a channel holds less than the cells that the 1.3
+# channels placed per pair of bank pin edges, at 70% density.
+if {$channel - 2 * $halo < 10.0} {
+  utl::error FLW 902 [format "South SRAM channels of %.2f um leave %.2f um of rows, under 10 um." \
+    $channel [expr {$channel - 2 * $halo}]]
+}
+set row_width [expr {$fixed_width - 2 * $edge_gap + 2 * $channel}]
+set x [expr {0.054 * round(($middle - $row_width / 2) / 0.054)}]
+foreach {wrapper orientation gap} [list \
+    u_table0 R0 [expr {2 * $halo}] \
+    u_jacc0 MY $channel \
+    u_jacc1 R0 [expr {2 * $halo}] \
+    u_jacc2 MY $channel \
+    u_jacc3 R0 [expr {2 * $halo}] \
+    u_table1 MY 0] {
+  put_macro $sram($wrapper) $x $core_bottom $orientation
+  set x [expr {$x + $bank_width + $gap}]
+}
+puts [format "Macro channels: %.3f um between bank pin edges, %.3f um beside each corner column" \
+  $channel [expr {([lindex [[$sram(u_table0) getBBox] xMin] 0] / double($dbu)) - $row_left}]]
+
+foreach wrapper [lsort [array names sram]] {
+  set box [$sram($wrapper) getBBox]
+  puts [format "Macro %-10s %-3s at %8.3f %8.3f" $wrapper [$sram($wrapper) getOrient] \
+    [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+}
