@@ -929,6 +929,263 @@ At the 1.2 energy a cycle the block would draw 73.1 mW at 1.2 GHz. The
 goal is at most 79 mW on the workload at TT. The sign-off's power report on
 run 18 gives 72.97 mW (runs 18 and 19).
 
+Area of release 1.4
+-------------------
+
+Release 1.4 is the 1.3 engine in a smaller outline: a die that carries its
+128 engines in 4.82 mm2 leaves 37,672 um2 to an engine, 85% of the 1.0 die.
+The function, the RTL, the clock of 833 ps, the port budgets, the cycle
+counts, the pins and their order, the signal layers M1 to M7 and the 2 um
+halos are those of 1.3. The netlist is the 1.3 synthesis, unchanged (``make
+compact-same-synthesis``).
+
+Outline
+~~~~~~~
+
+The die may take 37,672 um2 at 1.4:1 with the long edge east-west. Its core
+height is a multiple of 2.16 um, so that a macro flush with the north or
+south edge has its M4 pins on track, and the core keeps the 2.16 um margin
+of 1.0. Of the two heights beside the ideal one, 159.84 um (74 rows of
+2.16 um) gives the die nearer to 1.4:1, and the widest core of whole 0.054
+um sites that keeps the die within the area is 225.126 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - 1.0 to 1.3
+     - 1.4
+   * - die
+     - 247.212 x 179.280 um (44,320 um2, 1.38:1)
+     - 229.446 x 164.160 um (37,666 um2, 1.40:1)
+   * - core
+     - 242.892 x 174.960 um (42,496 um2)
+     - 225.126 x 159.840 um (35,984 um2)
+   * - SRAMs
+     - 14,294 um2, 33.6% of the core
+     - 14,294 um2, 39.7% of the core
+   * - cells and macros at the floorplan, flops at scan area
+     - 54.6% of the core (1.3 netlist)
+     - 64.4% of the core
+
+``flow/compact/outline.tcl`` derives the outline from the area goal, so the
+utilisation follows from the netlist rather than setting the core.
+
+Where the area goes
+~~~~~~~~~~~~~~~~~~~
+
+The routed 1.3 block (run 19, ``make compact-area-budget``) holds 66,294
+cells in 9,925 um2, taps, fill, decap and SRAMs aside, against 53,648 cells
+in 8,081 um2 at synthesis:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cells at synthesis
+     - cells routed
+     - um2 at synthesis
+     - um2 routed
+   * - flops (scan twins routed)
+     - 10,938
+     - 10,938
+     - 3,190
+     - 3,988
+   * - clock gates
+     - 408
+     - 408
+     - 113
+     - 113
+   * - other logic
+     - 42,300
+     - 41,272
+     - 4,778
+     - 4,716
+   * - clock tree buffers
+     -
+     - 730
+     -
+     - 97
+   * - hold buffers
+     -
+     - 5,211
+     -
+     - 447
+   * - repair buffers and remapped logic
+     -
+     - 6,859
+     -
+     - 505
+   * - port buffers
+     -
+     - 652
+     -
+     - 49
+   * - ties
+     - 2
+     - 224
+     - 0
+     - 10
+
+Of the 1,844 um2 that the flow added, the scan twins take 797, repair 505,
+hold buffers 447, the tree 97 and port buffers 49. Resizing moved 21,932
+cells of synthesis to another size or flavour for +33 um2 in all, and
+repair removed 1,030 of them. Taps take 159 um2 more. The nine SRAMs take
+14,294 um2 and their 2 um halos 2,901 um2 inside the 1.3 core. With the
+same cells, SRAMs and halo area, the standard-cell region is 25,302 um2 at
+39.9% in the 1.3 core and 18,790 um2 at 53.7% in the 1.4 core.
+
+Routing is far from its supply. By the guides of the 1.3 global route
+(``scripts/route_budget.py``), demand is 13% of the track length that the
+SRAM obstructions and the grid leave on M2 to M7, and the flow's own
+report, after its derating of each layer, puts usage at 20%. M4 is the
+busiest layer (22% by the guides, 32% in the flow's report) and M6 next
+(18%, 29%). By region, the north band holds 19% and the channel of the
+force port 25%, with M3 at 36% and M5 at 31% there. The tightest windows of
+5 um stand round the pair FIFO under the inbound pins, at 36 to 39% over
+M2 to M7 and 55 to 57% on M4; the flow's own tightest spot, 98% of what
+detailed routing can fill, is one M6 gcell over the FIFO's read data pins.
+The first routes to overflow in a smaller core are therefore those at the
+FIFO's pin edge and in the force port's channel, where the pins crowd.
+
+The grid takes 9.0% of the track length on M2 to M7: 8.5% of M2 under the
+followpin rails, 9.9% of M5, 23.5% of M6 and 21.0% of M7 under the straps.
+The 1.3 drop was 0.33% of the 1% allowed, so the grid could be thinned,
+but at 13% of demand the tracks it takes are not what limits the area, and
+it stays as it is.
+
+SRAM places and channels
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A 84 um SRAM takes more than half of the 159.84 um core height, so no two
+of the eight fit one above the other, and each needs a column of the core
+to itself. Their widths add up to 166.82 um of the 225.126 um, which leaves
+58.3 um for halos, channels and the rows beside the pin edges. Every pin of
+these macros is on its west edge in R0 (east in MY) and the pins run the
+whole 84 um, so each pin edge needs rows in front of it.
+
+The 1.0 arrangement needs three channels in the south row, each between two
+facing pin edges. In this core they would be 14.1 um wide with 10.1 um of
+rows. The routed 1.3 block placed 584 to 793 um2 of cells in each of its
+three channels, 816 hold buffers in the channel of the force port alone, so
+at 10.1 um a channel would have to be filled to 70 to 94%.
+
+The 1.4 floorplan keeps the coordinate SRAMs in the north corners, the FIFO
+north in the middle and the banks in the south row, and turns the tables
+outwards:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - place, orientation
+     - pins face
+     - written by, read by
+   * - ``u_coord0``, ``u_coord1``
+     - north-west and north-east corners, MY and R0
+     - the middle, above the south row
+     - the parser from ``in_data[255:0]`` and ``in_data[511:256]``; the
+       cluster buffer
+   * - ``u_pairfifo``
+     - north edge, middle, R0
+     - west
+     - the parser; the pair sequencer
+   * - ``u_table0``
+     - south row, west end, R0
+     - west, the rows under ``u_coord0``
+     - the parser; lane 0, stages 4 and 5
+   * - ``u_jacc0``, ``u_jacc1``
+     - south row, MY and R0
+     - the west bank channel
+     - the scatter's read-add-write, flush and drain
+   * - ``u_jacc2``, ``u_jacc3``
+     - south row, MY and R0
+     - the east bank channel
+     - the scatter's read-add-write, flush and drain
+   * - ``u_table1``
+     - south row, east end, MY
+     - east, the rows under ``u_coord1``
+     - the parser; lane 1, stages 4 and 5
+
+The rows under each corner SRAM (35 x 74 um) were the emptiest of the 1.3
+block (26% of their area in cells), and a table turned towards them finds
+rows that no other macro uses. The south row is then ``u_table0 u_jacc0 |
+u_jacc1 u_jacc2 | u_jacc3 u_table1``: backs touch halo to halo at three
+joints, and two channels remain, each between the pin edges of one bank
+pair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gap
+     - width
+     - rows
+     - holds
+   * - west and east bank channels
+     - 16.146 um
+     - 12.146 um
+     - the pins of two banks, their RAW logic and hold buffers, and half
+       of the force port
+   * - beside each corner column
+     - 7.034 um
+     - 3.034 um
+     - the table's clock gate; routes for the table's top pins (address,
+       enables, clock, 74 to 84 um up) and the corner SRAM's lowest pins,
+       which face each other across the gap between 76 and 86 um
+   * - joints
+     - 4.0 um
+     - none
+     - backs of two macros, halo to halo
+
+Every row of a channel ends in an endcap on each side, which ASAP7 counts
+as a tap, so a narrow channel needs no tap of its own. The 1.0 script's
+floor of 18 um (14 um of rows) assumed rows too short to take a tap cell of
+their own.
+``flow/compact/macros.tcl`` stops if a bank channel leaves under 10 um of
+rows: below that a channel would hold less than the 1.3 channels' cells
+for a pair of bank pin edges at 70% density.
+
+The inbound pins stay on the north edge between the corner SRAMs, in the
+1.0 order, the atoms 0 and 1 and ``in_valid`` west of the FIFO and
+``in_ready`` and the atoms 2 and 3 east of it. Each group of 257 pins has
+71.1 um, a pitch of 0.277 um (5.8 M5 tracks), against 0.311 um in 1.0. The
+force port is split between the bank channels in the 1.0 order:
+``force_data[63:0]`` and ``force_valid`` in the west channel,
+``force_ready`` and ``force_data[127:64]`` in the east one, 65 pins on
+12.1 um each, a pitch of 0.187 um (3.9 M5 tracks). Clock, reset and scan
+stay on the west edge under ``u_coord0``, with ``clk`` at the top of the
+stretch.
+
+The parser is expected under the inbound pins and beside the FIFO, the
+cluster buffer between the coordinate SRAMs' pin edges, lane 0 in the west
+half with its table stages under ``u_coord0`` and lane 1 in the east, the
+reducer between the lanes, and the scatter over the south row with its
+per-bank logic in the two channels. The stall decision then sits over the
+south middle, about 240 um by Manhattan distance from the farthest held
+register (1.0: about 260 um).
+
+Power grid and clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid is that of section Power grid and layers, by the same script: M5
+and M6 straps every 2.7 um, M7 every 5.4 um as the supply pins, and the
+SRAMs' own M5 straps. The top's M8 straps every 21.6 um per net cross 42
+M7 straps of each net, at 336 VDD and 294 VSS feed points (360 each in
+1.0). The same power in 85% of the area raises the current density by
+about 18%, and the 1.3 drop was 0.33% of the 1% allowed.
+
+The tree is built as in 1.3: each SRAM clock gate beside its clock pin,
+just clear of the halo, a trunk from the west pin to the middle, and a
+tree with a bound on skew. The gates of ``u_table0`` and ``u_table1`` now
+stand in the slots beside the corner columns.
+
+What may change
+~~~~~~~~~~~~~~~
+
+Cells the flow adds (repair and hold buffers, resized drivers, the tree)
+change only where a report of 1.4 gives a cause, with their area and
+timing on record. No setting is changed for all cells at once.
+
 Scan
 ----
 
@@ -1235,3 +1492,11 @@ Changes
        pin order and SRAM places of 1.0
      - a die that pairs the engines with HBM3E stacks at 9.6 Gb/s a pin
        needs one 64-byte beat a cycle, which takes a 1.2 GHz core clock
+   * - 1.4
+     - the 1.3 engine, netlist and constraints in an outline of 85% of the
+       1.0 die area, 229.446 x 164.160 um (section Area of release 1.4);
+       the SRAMs placed anew, with the tables turned outwards and two bank
+       channels, and the force pins split between them in the 1.0 order;
+       a new implementation
+     - a die of the family carries its 128 engines in 4.82 mm2, which
+       leaves at most 37,672 um2 to an engine
