@@ -534,8 +534,9 @@ No fault was found in the plan's claim. The 1.3 RTL is the 1.2 RTL, run 18
 meets every path group at SS and hold at SS and FF, both halves of the stall
 path pass at every corner, and the function, the cycle counts and the rate
 are those of 1.2. The faults below are in the plan's wording and figures and
-in the parts of the documents that the plan leaves at 1.2. The specification
-has not been changed, and each fix gives the proposed text.
+in the parts of the documents that the plan leaves at 1.2. The review read
+the specification as of commit cccaf98, and each fix gives the text that it
+proposed.
 
 .. list-table::
    :header-rows: 1
@@ -908,8 +909,13 @@ again. The pins, their order and place, the die area and the places of the
 nine SRAMs were compared in the final DEFs of the routed 1.2 and 1.3 blocks
 and are identical.
 
-The proposed wording of R2, R3, R5, R6, R7 and R9 to R15 and the interface
-text of R16 was then taken into the specification and the interface. The
+The proposed wording of R2, R3, R5, R6, R7 and R9 to R15 was applied to the
+specification, and the text of R16 to the interface, in commit a4dda7a,
+together with this table. R1 and R4 found nothing to change, and R8 is a
+weakness that stays listed. Commit 49409b9 then changed two sentences of
+the plan that no row names: the routed setup figure, which now quotes both
+the flow's report and the sign-off's, and the sentence on the tags in the
+case of a lane stage added. The
 integration notes' section on release 1.3 follows the routed block, and the
 checks that this review did not run are items of ``make signoff`` for
 release 1.3.
