@@ -19,7 +19,7 @@ COMPACT_FLOORPLAN_RULES := --config $(COMPACT_FLOW_CONFIG) --force-channels u_ja
 
 COMPACT_MAKE = $(MAKE) --no-print-directory BUILD=$(COMPACT_BUILD) RTL_FILES="$(FAST_RTL_FILES)" \
 	SDC_DIR=$(FAST_SDC_DIR) FLOW_CONFIG=$(COMPACT_FLOW_CONFIG) FLOW_CONFIG_FILES="$(COMPACT_FLOW_FILES)" \
-	CTS_SCRIPTS="flow/clock_trunk.tcl flow/lp/clock_trunk.tcl" \
+	CTS_SCRIPTS="flow/clock_trunk.tcl flow/lp/clock_trunk.tcl flow/compact/clock_trunk.tcl" \
 	STALL_SRAM_GATES="u_*.u_sram_clock_gate.u_icg/ENA u_pairfifo.u_*_clock_gate.u_icg/ENA" \
 	FLOORPLAN_RULES="$(COMPACT_FLOORPLAN_RULES)"
 

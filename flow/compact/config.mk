@@ -9,6 +9,14 @@ export NBE_DIE_AREA_GOAL = 37672
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/compact/outline.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/compact/macros.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/compact/pins.tcl
+# clock tree: the 1.3 gates and trunk, whose end moves above the south row
+export PRE_CTS_TCL = $(FLOW_DIR)/compact/clock_trunk.tcl
+
+# where the pair FIFO stands (north or southwest), and the density cap in
+# percent of the partial blockages that flow/compact/macros.tcl sets
+export NBE_FIFO_PLACE ?= north
+export NBE_DENSITY_CAP ?= 100
+
 # 4 um of halos and a 3 um slot for the table's clock gate
 export NBE_EDGE_GAP = 7.0
 # the utilisation that this outline gives the 1.3 netlist at the floorplan,

@@ -42,11 +42,17 @@ lassign [macro_size $sram(u_coord0)] coord_width coord_height
 put_macro $sram(u_coord0) $core_left [expr {$core_top - $coord_height}] MY
 put_macro $sram(u_coord1) [expr {$core_right - $coord_width}] [expr {$core_top - $coord_height}] R0
 
-# pair FIFO against the north edge in the middle, under the inbound pins
+# Pair FIFO: against the north edge in the middle, under the inbound pins,
+# or in the south-west corner under u_coord0 with its pins facing east, out
+# of the north band's middle, where every route from west to east passes.
 lassign [macro_size $sram(u_pairfifo)] fifo_width fifo_height
 set middle [expr {($core_left + $core_right) / 2}]
-set fifo_x [expr {0.054 * round(($middle - $fifo_width / 2) / 0.054)}]
-put_macro $sram(u_pairfifo) $fifo_x [expr {$core_top - $fifo_height}] R0
+if {$::env(NBE_FIFO_PLACE) eq "southwest"} {
+  put_macro $sram(u_pairfifo) $core_left $core_bottom MY
+} else {
+  set fifo_x [expr {0.054 * round(($middle - $fifo_width / 2) / 0.054)}]
+  put_macro $sram(u_pairfifo) $fifo_x [expr {$core_top - $fifo_height}] R0
+}
 
 # Every 84 um macro needs a column of its own, since two of them don't fit
 # one above the other. The south row between the corner SRAMs' columns is
@@ -82,6 +88,35 @@ foreach {wrapper orientation gap} [list \
 }
 puts [format "Macro channels: %.3f um between bank pin edges, %.3f um beside each corner column" \
   $channel [expr {([lindex [[$sram(u_table0) getBBox] xMin] 0] / double($dbu)) - $row_left}]]
+
+# Partial blockages cap the cell density where the first global route
+# overflowed: round the FIFO in the north band, and at both ends of each
+# bank channel, where the force pins and the banks' end pins meet.
+proc cap_density {x0 y0 x1 y1 percent} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+  $blockage setMaxDensity $percent
+  puts [format "Macro density cap %.0f%% over %.2f %.2f %.2f %.2f um" $percent $x0 $y0 $x1 $y1]
+}
+set cap $::env(NBE_DENSITY_CAP)
+if {$cap < 100} {
+  if {$::env(NBE_FIFO_PLACE) ne "southwest"} {
+    set box [$sram(u_pairfifo) getBBox]
+    set fifo_box [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}]
+    lassign $fifo_box fx0 fy0 fx1 fy1
+    cap_density [expr {$fx0 - $halo - 10}] [expr {$fy0 - $halo - 16}] [expr {$fx0 - $halo}] $core_top $cap
+    cap_density [expr {$fx1 + $halo}] [expr {$fy0 - $halo - 16}] [expr {$fx1 + $halo + 10}] $core_top $cap
+    cap_density [expr {$fx0 - $halo}] [expr {$fy0 - $halo - 16}] [expr {$fx1 + $halo}] [expr {$fy0 - $halo}] $cap
+  }
+  foreach {west east} {u_jacc0 u_jacc1 u_jacc2 u_jacc3} {
+    set x0 [expr {double([[$sram($west) getBBox] xMax]) / $dbu + $halo}]
+    set x1 [expr {double([[$sram($east) getBBox] xMin]) / $dbu - $halo}]
+    cap_density $x0 $core_bottom $x1 [expr {$core_bottom + 12}] $cap
+    cap_density $x0 [expr {$core_bottom + $bank_height - 12}] $x1 [expr {$core_bottom + $bank_height + $halo}] $cap
+  }
+}
 
 foreach wrapper [lsort [array names sram]] {
   set box [$sram($wrapper) getBBox]

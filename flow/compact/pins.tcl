@@ -39,13 +39,17 @@ proc bits {name first last} {
 
 # Inbound port on the north edge between the coordinate SRAMs. Atoms 0 and 1
 # go to u_coord0 in the west, atoms 2 and 3 to u_coord1 in the east, and the
-# handshake sits beside the pair FIFO in the middle.
+# handshake sits in the middle, beside the pair FIFO where it stands there.
 set west_end [expr {[lindex $extent(u_coord0) 2] + $halo}]
 set east_end [expr {[lindex $extent(u_coord1) 0] - $halo}]
-set fifo_west [expr {[lindex $extent(u_pairfifo) 0] - $halo}]
-set fifo_east [expr {[lindex $extent(u_pairfifo) 2] + $halo}]
-spread [concat [bits in_data 0 255] in_valid] M5 north $west_end $fifo_west
-spread [concat in_ready [bits in_data 256 511]] M5 north $fifo_east $east_end
+if {$::env(NBE_FIFO_PLACE) eq "southwest"} {
+  spread [concat [bits in_data 0 255] in_valid in_ready [bits in_data 256 511]] M5 north $west_end $east_end
+} else {
+  set fifo_west [expr {[lindex $extent(u_pairfifo) 0] - $halo}]
+  set fifo_east [expr {[lindex $extent(u_pairfifo) 2] + $halo}]
+  spread [concat [bits in_data 0 255] in_valid] M5 north $west_end $fifo_west
+  spread [concat in_ready [bits in_data 256 511]] M5 north $fifo_east $east_end
+}
 
 # Force port on the south edge, in the two bank channels and in the 1.0
 # order: the low half and force_valid between jacc0 and jacc1, force_ready
@@ -59,8 +63,12 @@ spread [concat force_ready [bits force_data 64 127]] M5 south {*}$east_channel
 # top of the stretch, nearest the middle of the block.
 set west_top [expr {[lindex $extent(u_coord0) 1] - $halo}]
 spread {scan_en rst_n clk} M4 west [expr {$west_top - 6.0}] $west_top
+set scan_bottom $halo
+if {$::env(NBE_FIFO_PLACE) eq "southwest"} {
+  set scan_bottom [expr {[lindex $extent(u_pairfifo) 3] + $halo}]
+}
 set scan_ports {}
 for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
   lappend scan_ports "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
-spread $scan_ports M4 west $halo [expr {$west_top - 8.0}]
+spread $scan_ports M4 west $scan_bottom [expr {$west_top - 8.0}]
