@@ -919,3 +919,547 @@ case of a lane stage added. The
 integration notes' section on release 1.3 follows the routed block, and the
 checks that this review did not run are items of ``make signoff`` for
 release 1.3.
+
+Release 1.4 floorplan
+---------------------
+
+The plan of release 1.4 (commit e15008a, the Rennesa-NBE specification's
+section Area of release 1.4 and the change list entry 1.4) was read against
+the specification's sections Memories, Clock tree, SRAM clock gating, Speed
+grade of release 1.3, Ports and budgets, Floorplan, Power grid and layers and
+Scan, the Rennesa-NBE interface and the Rennesa-NBE integration notes,
+separately from its writing. The plan puts the 1.3 netlist at 833 ps in a die
+of at most 37,672 um2 with the SRAMs placed anew. Each hazard was worked as a
+concrete case on the 1.4 floorplan as its scripts build it (``flow/compact``
+with the configuration files that it includes, ``flow/pdn.tcl`` and both
+clock trunk scripts, the floorplan DEF with macros, pins, rows, taps and grid
+but no cell, and the macro placement log). Each case was then held against
+the routed 1.3 block: its final and global-route DEFs and route guides, its
+path reports at SS and FF, placement summary and congestion reports, its
+global-route, clock-tree, clock, stall and SRAM margin logs, the area and
+route budget of 1.3 (``make compact-area-budget``), the run record "Runs 18
+and 19: release 1.3, 1.2 GHz" and the runs table. The RTL of the scatter, the
+lane and the sequencer was read where a case needed its registers. The
+sign-off output of release 1.3 is not in the build, so its IR figures come
+from the run record.
+
+Read-only scripts in a scratch folder parsed the DEFs and LEFs for rows,
+endcaps and taps per row segment, blockages, pin places and pitches, the SRAM
+pins by the gap that they face, cells and hold buffers by region, hold
+buffers traced back from each SRAM input, and Manhattan distances between
+registers and gates. The layout database reader checked the points where the
+clock scripts put the trunk buffers and the table gates against the rows and
+blockages of the floorplan DEF. The power-source script counted the feed
+points of both DEFs, and the 1.4 and 1.3 synthesis netlists were compared
+byte for byte. No layout stage, make target, bench or sign-off command was
+run, and no 1.4 timing, IR or congestion figure exists yet. Where a row
+scales a 1.3 figure to 1.4, it calls the result an estimate.
+
+The outline holds. The die is 37,665.8 um2, the rows of both bank channels
+and both slots end in endcaps, and both table clock gates fall on legal rows.
+One fault touches the layout: the clock trunk's second buffer falls on the
+joint of ``u_jacc1`` and ``u_jacc2``, where there is no row (A17). The other
+faults are in the plan's figures and wording, and each fix gives the proposed
+text. The specification has not been changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 28 22 18
+
+   * - id
+     - hazard and case
+     - seen
+     - verdict and fix
+     - run or check
+   * - A1
+     - The outline against the area goal. The plan derives the die from 37,672
+       um2 at 1.4:1, with a core height on the 2.16 um grid, the 2.16 um margin
+       and the widest core of whole sites, and keeps the 1.3 netlist.
+     - The ideal die for 37,672 um2 at 1.4:1 is 164.04 um high, a core of
+       159.72 um, between 73 and 74 steps of 2.16 um. A core of 157.68 um would
+       give a die of 232.524 x 162.000 um (1.435:1), and 159.84 um gives
+       229.446 x 164.160 um (37,665.8 um2, 1.398:1), 85.0% of the 1.0 die. The
+       floorplan DEF has this die, a core from (2.160, 2.160) to (227.286,
+       162.000) um and 592 rows of 0.27 um. The macro log gives 23,184 um2 of
+       cells and macros, which is 64.4% of this core and 54.6% of the 1.0 core.
+       The 1.4 synthesis netlist in the build is byte-identical to the 1.3 one.
+       4.82 mm2 over 128 engines is 37,656 um2, while 37,672 um2 is 85% of
+       44,320.2 um2, and 128 dies of 37,665.8 um2 take 4.821 mm2.
+     - No fault in the outline. Figure fault, minor. The opening paragraph and
+       the reason of the change list entry give 4.82 mm2 for 128 engines, which
+       leaves 37,656 um2, not 37,672. Proposed text: "a die of the family
+       leaves each of its 128 engines at most 85% of the 1.0 die area, 37,672
+       um2 (4.822 mm2 for the 128)". Wording, minor. "74 rows of 2.16 um"
+       should read "74 steps of 2.16 um (592 rows)". "The pins and their order
+       ... are those of 1.3" should read "the pins, their edges, layers and
+       order", since the places of the pins change.
+     - outline worked from ``flow/compact/outline.tcl``, floorplan DEF and
+       macro log read, the two synthesis netlists compared. ``make
+       compact-lef-check`` on the first layout, not yet run
+   * - A2
+     - The SRAM places and the pin order against the plan's table. Two 84 um
+       macros do not fit one above the other in the core, and each pin edge
+       needs rows in front of it.
+     - The macro log places ``u_coord0`` (MY) at (2.160, 78.000) um and
+       ``u_coord1`` (R0) at (194.036, 78.000) um in the north corners,
+       ``u_pairfifo`` (R0) at (110.538, 128.400) um, and along the south edge
+       from x = 42.444 um ``u_table0`` R0, ``u_jacc0`` MY, ``u_jacc1`` R0,
+       ``u_jacc2`` MY, ``u_jacc3`` R0 and ``u_table1`` MY, as the table has
+       them. The eight 84 um macros take 166.82 um of the 225.126 um, and two
+       of them, 168 um, exceed the 159.84 um core height. The pins keep the 1.0
+       order on their 1.0 edges. The coordinate SRAMs' pins run from 78.0 to
+       162.0 um, so the lowest 71 read-data pins of each face the slot beside
+       the corner column and not the middle above the south row (A19).
+     - No fault in the places or the order. Wording, minor. Proposed text for
+       the coordinate SRAMs' row: "the middle, and below 88 um the slot beside
+       the corner column".
+     - macro log, floorplan DEF and SRAM LEFs read
+   * - A3
+     - Where the area goes. The plan's table and sums rest on the area budget
+       of the routed 1.3 block and carry its density into the 1.4 core.
+     - Every figure of the table matches the area budget. The named parts of
+       the 1,844 um2 add up to 1,895 um2, and the ties (+9.7 um2), resizing
+       (+32.9 um2) and the 1,030 cells of synthesis that repair removed (-94.6
+       um2) close the sum. The 1.4 floorplan DEF has 1,285,460 sites of rows
+       (18,742 um2) and 4,331 tap cells (3,362 endcaps and 969 taps, 126.3 um2)
+       against 5,450 (158.9 um2) in 1.3, so the routed 1.3 cells would fill
+       53.6% of the 1.4 rows, against the plan's 53.7%. By cell centre between
+       the macro edges and below their top, the final 1.3 DEF puts 583.6, 793.0
+       and 635.8 um2 of cells in its three channels, with 213, 816 and 284 hold
+       buffers, and 828.5 and 797.6 um2 in the rows under the corner SRAMs,
+       35.3 x 89.0 um each (26.4% and 25.4%). The 1.4 rows under each corner
+       SRAM are 38.2 x 73.7 um.
+     - No fault in the budget. Wording, minor. Proposed text: "Of the 1,844 um2
+       that the flow added, the scan twins take 797, repair 505, hold buffers
+       447, the tree 97, port buffers 49 and ties 10. Resizing adds 33, and the
+       1,030 cells of synthesis that repair removed give back 95." The channel
+       figures and the 26% come from the final DEF and from no report, so the
+       plan should say how they were measured. "(35 x 74 um)" should read "(35
+       x 89 um in 1.3, 38 x 74 um in 1.4)".
+     - area budget and final 1.3 DEF read, rows and taps of the floorplan DEF
+       counted
+   * - A4
+     - The routing budget and the plan's claim that routing is far from its
+       supply, with the FIFO's edge and the force port's channel as the first
+       places to overflow.
+     - The figures by layer and region match the route budget. Of its five
+       tightest windows of 5 um, the four beside the FIFO give 39, 37, 37 and
+       36% over M2 to M7 and 55, 57, 49 and 39% on M4, and three of them have
+       no macro or port pin within 5 um. The fifth, 36%, lies at the force
+       pins. The 1.3 global-route log ends with two gcell edges on M6 over
+       their derated capacity, with free tracks left (M6 1 / 0 / 2 in its final
+       report), and the congestion report keeps both, at the FIFO's east and
+       west edges (x = 127.1 to 127.7 and 119.1 to 119.7 um, y = 153.3 to 155.6
+       um). The incremental route after the repair that follows the global
+       route left three markers at the same edges.
+     - Wording fault, minor. The claim holds for the block, not beside the
+       FIFO, where the 1.3 route already ended over capacity. Proposed text:
+       "The 1.3 global route ends with two gcell edges on M6 over their derated
+       capacity, both at the FIFO's edges, and the tightest windows of 5 um lie
+       beside the FIFO at 36 to 39% over M2 to M7 (55 and 57% on M4 in the two
+       tightest)." The first global route of 1.4 must end with no gcell edge
+       over capacity within 10 um of the FIFO.
+     - route budget, global-route log and congestion reports of 1.3 read.
+       ``make compact-groute`` with its congestion report, and
+       ``scripts/route_budget.py`` on the 1.4 guides, not yet run
+   * - A5
+     - Taps in the bank channels. A row with no tap within 25 um breaks the
+       well rule, and the plan relies on the endcaps at both ends of each
+       channel row.
+     - The floorplan DEF cuts the 592 rows into 1,681 segments, with 3,362
+       endcaps and 969 taps, all ``TAPCELL_ASAP7_75t_L`` (class WELLTAP). In
+       the west bank channel 319 segments run from x = 81.918 to 94.014 um and
+       in the east one 319 from 135.486 to 147.582 um, at y = 2.16 to 88.29 um.
+       Each has an endcap at both ends, so no site lies more than 5.94 um from
+       a tap. The segments are 12.096 um long (224 sites) and leave 11.880 um
+       between the endcaps. The joints have no rows, since their halo blockages
+       abut at 61.164, 114.750 and 168.336 um.
+     - No fault in the taps. Figure, minor. 12.146 um is the width between the
+       halos. Proposed text for the table: "16.146 um, with rows of 12.096 um,
+       11.880 um of them between the endcaps".
+     - floorplan DEF read. ``make compact-check-floorplan`` and ``signoff run
+       --early`` on the placed database, not yet run
+   * - A6
+     - Taps and widths of the slots beside the corner columns. The plan gives
+       both slots 7.034 um with 3.034 um of rows.
+     - The west slot lies between ``u_coord0`` (x = 35.410 um) and ``u_table0``
+       (42.444 um), 7.034 um wide, and the east one between ``u_table1``
+       (187.056 um) and ``u_coord1`` (194.036 um), 6.980 um wide. The south row
+       is centred on 114.723 um, and its start, 42.417 um, is rounded up to the
+       site at 42.444 um. The DEF gives 46 rows in each slot (y = 75.87 to
+       88.29 um), 2.970 um long in the west (37.422 to 40.392 um) and 2.916 um
+       in the east (189.108 to 192.024 um), with 2.754 and 2.700 um between the
+       endcaps. All 92 segments have both endcaps.
+     - No fault in the taps. Figure fault, minor. The two slots differ by one
+       site. Proposed text for the table: "beside each corner column, 7.034 um
+       in the west and 6.980 um in the east, with 46 rows of 2.970 and 2.916 um
+       between 75.9 and 88.3 um (2.754 and 2.700 um between the endcaps)".
+     - floorplan DEF and macro log read, the row's place worked from
+       ``flow/compact/macros.tcl``
+   * - A7
+     - Pins, hold buffers and cells per bank channel. Each channel faces two
+       bank pin edges and half of the force port, and the plan keeps a floor of
+       10 um of rows "for a pair of bank pin edges at 70% density".
+     - Each bank has 267 signal pins (``rd_out`` 128, ``wd_in`` 128,
+       ``addr_in`` 8, ``we_in``, ``ce_in`` and ``clk``), so 534 bank pins and
+       65 force pins face each channel. In the final 1.3 DEF 291 of the 5,211
+       hold buffers lie on paths into SRAM inputs (``u_coord0`` 115,
+       ``u_coord1`` 127, ``u_pairfifo`` 23, ``u_jacc0`` 16, ``u_jacc3`` 6,
+       ``u_jacc1`` 4, ``u_jacc2`` and the tables none). Of the 816 hold buffers
+       in the channel of the force port, 519 feed logic, 282 scan inputs, 11
+       flop data inputs and 4 SRAM pins. Counting buffers with the unit that
+       they connect to, the scatter and the bank wrapper took 164 um2 beside
+       ``u_jacc0`` and 150 um2 beside ``u_jacc3``, and 740 um2 in the channel
+       of the force port, with two banks and the whole force port, besides 36
+       um2 of the reducer. Two banks and half of the rest give an estimate of
+       about 550 um2 for a 1.4 channel, 54% of its 1,016 um2 of rows (12.096 x
+       84 um). At 70% density 793 um2 needs 13.5 um of rows and 584 um2 needs
+       9.9 um.
+     - No fault in the channel width, on this estimate. Wording fault, minor.
+       The hold buffers of the 1.3 channels sit on the scatter's logic and scan
+       paths, not at the SRAM pins. The floor's reason does not hold as
+       written, since the only 1.3 channel with a pair of bank pin edges held
+       793 um2, which needs 13.5 um of rows at 70%. Proposed text: "Beside each
+       bank the 1.3 block placed 150 to 165 um2 of the scatter, and the channel
+       of the force port held 740 um2 with two banks and the whole force port,
+       so a 1.4 channel is expected to hold about 550 um2, 9.4 um of rows at
+       70% density." The first placement must show at most 700 um2 of cells
+       (70% of the rows) and the count of hold buffers in each bank channel,
+       with the force port's output register split between the two.
+     - final 1.3 DEF and SRAM LEFs read, hold buffers traced from each SRAM
+       input. ``make compact-place-report``, not yet run. It gives cells by
+       unit, so a count per channel needs an addition to that report
+   * - A8
+     - The 514 inbound pins on the shorter north edge and the crowding round
+       the FIFO.
+     - The DEF places each group's 257 pins on M5 tracks at 0.2767 and 0.2769
+       um on average, 0.240 or 0.288 um apart (5 or 6 tracks of 0.048 um), from
+       x = 37.548 to 108.396 um and from 121.020 to 191.916 um. In the 1.3
+       block an ``in_data`` pin reaches its first flop over a median of 17.7 um
+       (52.8 um at most, ``in_data[0]`` to ``[2]`` at the west end), and the
+       parser's 1,137 flops lie within 31 um of the north edge. The FIFO's 210
+       pins face west at x = 110.538 um from 128.5 to 160.2 um. The band
+       between the corner SRAMs and above the south row is 158.6 x 73.8 um in
+       1.4 against 176.4 x 88.9 um in 1.3 (75% of the area), and the rows
+       between ``u_coord0`` and the FIFO above its base are 71.1 x 35.6 um
+       against 80.0 x 35.6 um. The 1.3 band used 19% of its supply.
+     - No fault in the pins. Weakness. The parser, the FIFO's write side, the
+       sequencer and the cluster buffer keep their cells in three quarters of
+       the band's area, so the 1.3 demand would take an estimated 25% of the
+       band, and more beside the FIFO, where 1.3 already ended over capacity
+       (A4). The plan gives no 1.4 figure there. The first global route must
+       show no gcell edge over capacity round the FIFO, with its tightest
+       windows of 5 um reported against 1.3's 39%, and the parser's input paths
+       must meet setup at SS (1.3: +81.2 ps for ``in_valid``, +154.8 ps for
+       ``in_data``).
+     - floorplan DEF and macro log read, 1.3 input paths traced in its final
+       DEF. ``make compact-groute``, the route budget on the 1.4 guides and
+       ``make compact-path-report``, not yet run
+   * - A9
+     - The i-cluster broadcast at 833 ps. The cluster buffer's i and j
+       registers and the sequencer's step register (``issue_a``, ``issue_b``)
+       feed stage 1 of both lanes.
+     - At SS in 1.3 the step register meets lane 0 and lane 1 stage 1 by +41.2
+       and +27.0 ps, and the cluster buffer's registers meet them by +538.8 and
+       +572.9 ps. The sequencer meets the scatter by +29.9 ps. In the final 1.3
+       DEF the step register stands at (116.8, 122.0) um, and the 67 flops
+       named ``*_s1`` in lane 0 and in lane 1 lie within 74.9 and 60.9 um of
+       it. The cluster buffer's 1,545 flops centre on (127.4, 124.6) um. In 1.4
+       the coordinate SRAMs' pin edges stand 158.6 um apart against 176.4 um,
+       and the core is 17.8 um narrower and 15.1 um lower.
+     - No fault. The same relative places give shorter wires. Weakness, minor.
+       The plan places lane 0's table stages under ``u_coord0`` and is silent
+       on stage 1, whose select from the step register is the tightest path
+       between two units at SS (+27.0 ps, then the sequencer into the scatter
+       at +29.9 ps). The first layout must show both positive at SS at
+       placement and after routing.
+     - 1.3 SS path report and final DEF read. ``make compact-place-report`` and
+       ``make compact-path-report``, not yet run
+   * - A10
+     - The read-add-write wires at 833 ps. A bank's ``rd_out`` is registered in
+       t+1, added to the delta in t+2 and written to ``wd_in`` in t+3, and the
+       delta comes from the lanes' partial sums.
+     - At SS in 1.3 the add meets by +10.5 ps in the flow's report
+       (``u_scatter.add_delta[201]`` to ``write_sum[238]``, bank 1) and by
+       +15.8 ps at sign-off. The bank outputs reach the capture registers with
+       +481.0 to +498.9 ps, writes and addresses reach the banks with +64.9
+       (``u_jacc1`` ``addr_in[6]`` from ``write_valid[1]``), +109.7, +135.0 and
+       +235.6 ps, and lane stage 11 reaches the scatter with +46.2 ps. Each
+       bank's ``rd_out`` pins run from 0.05 to 36.6 um above its base and
+       ``wd_in`` from 39.2 to 75.8 um, so a bit's read-add-write spans about 39
+       um of height in any place. The RTL feeds the deltas of banks L and L+2
+       from ``partial_sum[L]``, so each lane's sums reach both 1.4 channels,
+       whose centres stand 53.6 um apart (1.3: 57.4 um from one channel to the
+       next). Bank 1 moves from the middle channel to the west one and bank 2
+       to the east one. The drain carries each bank's word to both halves of
+       the output register, and from ``u_jacc0`` the far half lies about 62 um
+       away in 1.4, against 47 um to the channel of the force port in 1.3.
+     - No fault. The RAW stays inside its bank's channel, and the sums cross no
+       farther than in 1.3. The drain's path to the far half of the output
+       register grows by about 14 um. The first layout must show the scatter's
+       add positive at SS at placement (1.3: +13.3 ps placed) and after
+       routing, and the drain into the output register positive at SS.
+     - 1.3 SS path report, final DEF, SRAM LEF and ``nbe_j_scatter.sv`` read.
+       ``make compact-place-report`` and ``make compact-path-report``, not yet
+       run
+   * - A11
+     - ``force_ready`` across two channels. In 1.0 order the force pins now
+       split with ``force_valid`` at the east end of the west channel and
+       ``force_ready`` at the west end of the east one. ``force_ready`` drives
+       the output register's load and the queue count.
+     - The DEF places ``force_ready`` at x = 135.564 um and ``force_valid`` at
+       93.948 um. The output register's bits for ``force_data[63:0]`` sit with
+       their pins in the west channel, 42 to 54 um from ``force_ready``. In 1.3
+       the 130 force pins lay within 15.84 um (115.692 to 131.532 um) and the
+       121 ``head_word`` flops between x = 116.4 and 130.4 um. ``force_ready``
+       met the scatter by +60.7 ps (``queue_count[1]``, the worst input) and
+       the scatter's clock-gate enables that it reaches (9 endpoints) by +156.3
+       ps.
+     - Weakness, not named in the plan. The split gives ``force_ready``'s tree
+       about 54 um more reach, to the west half of the output register. On the
+       1.3 figures the clock-gate enables have the margin for it, and the queue
+       count stays beside the pin. The first layout must show ``force_ready``
+       into the scatter and into its clock gates positive at SS.
+     - 1.3 SS path report and final DEF read, floorplan DEF pins read. ``make
+       compact-path-report``, not yet run
+   * - A12
+     - The stall distribution's reach. The decision in the scatter sets three
+       copies, which gate the unit clock gates and the SRAM clock gate enables
+       and select the re-read addresses.
+     - 1.3 stall reports: decision +93.1, +320.7 and +442.6 ps at SS, TT and FF
+       with hold of +155.2, +100.8 and +70.1 ps, distribution +123.6, +325.5
+       and +432.0 ps with hold of +105.7, +66.4 and +34.4 ps, SRAM gate enables
+       +123.6, +336.9 and +456.4 ps. In the final 1.3 DEF the copies stand
+       beside the sequencer, ``stall_core`` at (102.1, 110.8) um and
+       ``stall_lane[0]`` and ``[1]`` at (100.6, 140.3) and (105.1, 140.0) um,
+       218 to 249 um from the farthest held flop. The worst distribution path,
+       ``stall_lane[1]`` to ``u_table1``'s gate enable, spans 136.8 um. With
+       the 1.4 gate places (A16), copies moved with the FIFO would lie 132.7 um
+       from ``u_table1``'s gate and 164 um from ``u_coord1``'s (172.6 um in
+       1.3). Over the south middle at (114.7, 90) um they would lie 79 um from
+       either table gate and 148 um from the coordinate gates. No point of the
+       1.4 core lies more than about 200 um from there.
+     - No fault in the reach, which is no longer than in 1.3 for either place.
+       Figure fault, minor. The plan puts the decision over the south middle
+       and quotes about 240 and 260 um, which no report gives and which a place
+       in the south middle cannot reach in this core. The distribution ends at
+       gate enables and SRAM pins, not at the held registers. Proposed text:
+       "The placer sets where the stall registers stand. In 1.3 they stood
+       beside the sequencer, and the worst distribution path, to the enable of
+       ``u_table1``'s gate, spanned 137 um. In 1.4 no SRAM gate enable lies
+       farther from that place." The first layout must show the decision and
+       the distribution positive at SS, TT and FF, with the SRAM gate enables
+       as a class of their own.
+     - stall logs at SS, TT and FF and final 1.3 DEF read, gate places worked
+       from the clock script. ``make compact-stall-slack``, not yet run
+   * - A13
+     - Static IR at the SRAM figures of 1.2 GHz in less area. The plan quotes
+       18% more current density, the 1.3 drop of 0.33% and 336 VDD and 294 VSS
+       feed points on 42 M7 straps per net.
+     - The run record of runs 18 and 19 gives 0.29% on VDD and 0.33% on VSS at
+       72.97 mW at TT, with the SRAMs at 6.0, 3.6 and 1.8 mW (the release 1.3
+       limits). The run record "Run 07: supply grid for the pair FIFO" puts the
+       worst 1.0 drop of both nets on ``u_pairfifo``. The power-source script
+       on the 1.4 floorplan DEF gives 42 M7 straps per net, 336 VDD points in 8
+       rows (y = 5.4 to 156.6 um) and 294 VSS points in 7 rows (16.2 to 145.8
+       um). The top VSS row crosses the FIFO (128.4 to 162.0 um) 16.2 um below
+       its top, where in 1.3 two VSS rows crossed it and the upper one (167.4
+       um) lay 9.7 um below its top. 44,320 over 37,666 um2 gives 1.18 times
+       the current density, and each VSS point carries 1.22 times the current
+       of 1.3's (360 over 294).
+     - No fault in the figures. Weakness. The plan's argument leaves out that
+       VSS loses its top row of feed points over the FIFO, the place of the
+       worst drop in 1.0. The margin of 0.33% against 1% is wide, but the
+       figure must come from the analysis. Proposed addition: "VSS has one row
+       of feed points fewer, so its nearest M8 strap lies 16.2 um below the
+       FIFO's top (9.7 um in 1.0)." The first layout must show the static drop
+       under 1% on both nets, with the place of the worst VSS drop.
+     - run records and release 1.3 limits read, feed points counted on both
+       DEFs. ``make compact-power-sources`` and the sign-off's IR check on the
+       first layout, not yet run
+   * - A14
+     - The SRAM power figures that the IR and power analyses use.
+     - Section Memories gives 5, 3 and 1.5 mW at an access a cycle with no
+       clock named. The release 1.0 limits use these figures, and the release
+       1.3 and 1.4 limits use 6.0, 3.6 and 1.8 mW, the same energy at 1.2 GHz.
+       Section Power grid and layers counts the SRAMs "at their specified power
+       of one access every cycle".
+     - Wording fault, minor. Proposed column heading "power at an access a
+       cycle, 1.0 GHz" and a sentence under the table: "From release 1.3 the
+       clock is 1.2 GHz, and static IR and power count the SRAMs at 6.0, 3.6
+       and 1.8 mW, the same energy an access."
+     - specification and limits of 1.0, 1.3 and 1.4 read
+   * - A15
+     - Hold at FF on shorter wires. The same netlist on shorter wires has less
+       wire delay on its short paths, and the hold buffers at SRAM inputs are
+       placed beside the pins.
+     - At FF the 1.3 block holds by +9.7 ps in the flow's report
+       (``u_cluster.i_next[238]`` scan input) and +10.0 ps at sign-off. The
+       SRAM inputs hold by +14.9 ps (``u_inbound.head_data[79]`` into
+       ``wd_in[79]`` of ``u_coord0``), ``u_coord1`` +16.8, ``u_jacc0`` +17.5,
+       ``u_jacc3`` +21.2, ``u_jacc1`` and ``u_jacc2`` +21.5, ``u_pairfifo``
+       +22.6, and the tables +29.2 and +50.7 ps, and the SRAM margin report
+       closes hold down to 0.771 of the derated clock-to-output. The flow
+       repairs hold to a margin of 10 ps. Of the 5,211 hold buffers 1,567 feed
+       scan inputs, 1,479 flop data inputs, 1,846 logic and 291 SRAM inputs,
+       and 28 feed both flops and logic.
+     - No fault. Shorter wires lower the hold slack before repair, and the
+       repair adds buffers until the margin of 10 ps is met, so the count may
+       grow while the slack stays near +10 ps. The 447 um2 of 1.3 are 2.4% of
+       the 1.4 rows. The first layout must show hold at FF positive at
+       sign-off, with the count and area of hold buffers and those on SRAM
+       input paths by macro, against 1.3's 5,211, 447 um2 and 291.
+     - 1.3 FF path report, SRAM margin log and final DEF read. ``make
+       compact-sram-margin`` and ``make compact-path-report``, not yet run
+   * - A16
+     - Insertion and skew to the moved SRAM clock pins and gates. The clock
+       script puts each gate at x = xMin - 2.2 um - its width for a pin edge on
+       the west, or xMax + 2.2 um on the east, at the pin's height. The table
+       gates now stand in the slots.
+     - The ``ICGx2`` gate (1.026 um) of ``u_table0`` lands at (39.218, 85.605)
+       um, on the site at 39.204 um of row 309 (y = 85.59 um, a slot row from
+       37.422 to 40.392 um), and ends at 40.230 um, before the endcap at 40.284
+       um and 0.2 um clear of the halo. The gate of ``u_table1`` lands at
+       189.256 um, on the site at 189.270 um of the east slot's row 309, and
+       ends at 190.296 um. The bank gates fall at 82.08, 92.80, 135.67 and
+       146.39 um in the channels, the coordinate gates at 37.61 and 190.81 um
+       and the FIFO gates at 107.31 um on the north rows, all between endcaps.
+       1.3 clock reports: insertion 231.9 to 260.3, 176.8 to 198.1 and 146.1 to
+       165.1 ps at SS, TT and FF, skew 62.5, 45.8 and 38.4 ps, SRAM pins 243.0
+       to 256.2 ps at SS. The farthest gates (``u_coord0`` and ``u_coord1``)
+       lie 150 um from the middle of the core at 88.3 um, against 173 um from
+       the 1.3 trunk's end.
+     - No fault. Both table gates fall on legal rows in the slots, and no gate
+       lies farther from the trunk than in 1.3. The first layout must show
+       insertion at most 350 ps and skew at most 80 ps at every corner, with
+       the SRAM pins inside the spread of the registers (1.3: 243.0 to 256.2 ps
+       at SS).
+     - gate places worked from ``flow/lp/clock_trunk.tcl`` and checked against
+       the floorplan DEF, 1.3 clock logs read. ``make
+       compact-clock-report-cts`` and ``make compact-clock-report``, not yet
+       run
+   * - A17
+     - The clock trunk. Section Clock tree and the plan take the trunk from the
+       west pin to the middle of the core, at the pin's height.
+     - The pins put ``clk`` at y = 74.99 um on the west edge, under
+       ``u_coord0`` and below the top of the south row (86.16 um, halos to
+       88.16 um). ``flow/clock_trunk.tcl`` puts its first buffer at (4.160,
+       74.790) um on row 269 and its second at the middle of the core,
+       (114.696, 74.790) um. That point and the buffer's far end (115.884 um)
+       lie in the halo blockages of ``u_jacc1`` and ``u_jacc2``, on their
+       joint, where the DEF has no row. The first row at that x is at 88.29 um.
+       In 1.3 the pin stood at 90.10 um, above the south row, and the second
+       buffer at (123.714, 89.370) um on a row.
+     - Fault. As the script builds it, the trunk's second buffer lands off the
+       rows, so the clock step's legaliser must move it at least 13.5 um or the
+       step stops. Fix: end the trunk at the middle of the core on the first
+       row above the south row's halos, and have the script stop when a trunk
+       buffer falls outside the rows. Proposed text: "The clock pin stands at
+       75 um, below the top of the south row, where the middle of the core is
+       the joint of ``u_jacc1`` and ``u_jacc2``. The trunk's second buffer
+       therefore stands at the middle of the core on the first row above the
+       south row, (114.7, 88.3) um." The first layout's clock log must show
+       both trunk buffers at their places with no move.
+     - floorplan DEF read, the points checked against its rows and blockages.
+       ``make compact-cts`` and ``make compact-clock-report-cts``, not yet run
+   * - A18
+     - Scan chains in the new placement. Eight chains of the 10,938 flops are
+       stitched by location after the first global placement.
+     - The stitcher sorts the flops by height and cuts bands that end at
+       floor((k + 1) x 10,938 / 8), so chains 3 and 7 take 1,368 flops and the
+       other six 1,367 in any placement, as in 1.2 and 1.3. Each chain runs
+       east through the upper half of its band and back west. In 1.4 the 16
+       scan pins run from 4.04 to 65.92 um on the west edge under ``u_coord0``
+       (1.3: 4.51 to 80.59 um), and the lowest bands cross the south row, which
+       leaves rows only in the channels, the slots and under the corner SRAMs.
+       In 1.3, 1,567 hold buffers fed scan inputs, and the worst hold at FF
+       (+9.7 ps) is a scan input.
+     - No fault. Wording, minor. The plan and section Scan are silent on 1.4.
+       Proposed text for section Scan: "Release 1.4 chains the same 10,938
+       flops anew by location on its own placement. The lengths and inversions
+       are those of 1.2 and 1.3, since the bands are cut by count." The first
+       layout must show the chain file with these lengths and the shift check
+       passing.
+     - ``flow/scan_stitch.tcl`` read, lengths worked. ``make
+       compact-scan-shift``, not yet run
+   * - A19
+     - Facing pin edges across a slot. The table's top pins and the corner
+       SRAM's lowest pins face each other across the 7 um slot.
+     - 18 pins of ``u_table0`` (``wd_in[127:121]``, ``addr_in[7:0]``,
+       ``we_in``, ``ce_in`` and ``clk``, 76.2 to 85.7 um in the core, 73.9 to
+       83.6 um above the macro's base) face 71 read-data pins of ``u_coord0``
+       (``rd_out[70:0]``, 78.1 to 88.1 um) across the west slot, and the same
+       counts face each other in the east slot. Both macros block M1 to M4, so
+       these 89 wires leave through the slot's 7.0 um, about 195 M3 and 146 M5
+       tracks wide, north to the rows above 88.3 um or up to M5 and M6. The
+       other 249 pins of each table face the rows under the corner SRAM. The
+       parser writes the tables (138 pins each, +106.1 and +113.5 ps at SS in
+       1.3) from the north band, so those wires come down over the corner SRAM
+       or through the slot.
+     - No fault in the places. Weakness. The slots are the only narrow gaps
+       between two pin edges, and the plan gives them no routing figure.
+       Wording, minor. Proposed text for the slot row: "18 pins of the table
+       (the top seven write-data bits, address, enables and clock) and the
+       corner SRAM's lowest 71 read-data pins face each other across the gap
+       between 76 and 88 um." The first global route must show no gcell edge
+       over capacity in either slot, and the table write paths must meet setup
+       at SS.
+     - SRAM LEFs and floorplan DEF read. ``make compact-groute`` with its
+       congestion report, the route budget on the 1.4 guides and ``make
+       compact-path-report``, not yet run
+   * - A20
+     - The force pins and the bank channels. Each channel holds two bank pin
+       edges and 65 force pins on 12.1 um of rows.
+     - The DEF places the 65 force pins of each channel from 81.996 to 93.948
+       um and from 135.564 to 147.516 um at 0.1867 um, 0.144 or 0.192 um apart
+       (3 or 4 tracks). In 1.3 the 130 force pins lay at 0.123 um, 0.096 um
+       apart at the closest (2 tracks), in one channel. Each 1.4 channel holds
+       534 bank pins and 65 force pins on 12.1 um of rows, where the 1.3
+       channel of the force port held 534 and 130 on 16.0 um. That channel used
+       25% of its supply over M2 to M7 (M3 36%, M5 31%), and the same demand in
+       a channel of 12.1 um would take an estimated 33% (M3 47%, M5 41%). An
+       earlier iteration of the 1.3 route marked one gcell over capacity at
+       ``u_jacc3``'s pin edge (170.4, 68.4 um).
+     - No fault. The force pins are less crowded than in 1.3. Weakness. The
+       bank channels are a quarter narrower, and the plan names them as a first
+       place to overflow with no 1.4 figure. The first global route must show
+       no gcell edge over capacity in either bank channel.
+     - route budget and congestion reports of 1.3 and floorplan DEF read.
+       ``make compact-groute`` and the route budget on the 1.4 guides, not yet
+       run
+   * - A21
+     - Subsection What may change. Cells that the flow adds "change only where
+       a report of 1.4 gives a cause".
+     - The flow adds and sizes those cells itself in every run. The settings of
+       1.3 (repair margins of 0 ps for setup and 10 ps for hold, the tree's
+       buffers up to ``BUFx8`` and its 40 ps bound) come through the included
+       configuration files unchanged.
+     - Wording fault, minor. Proposed text: "The flow's settings for repair,
+       hold and the tree are those of 1.3. A setting is changed only where a
+       report of 1.4 gives the cause, and the change is recorded with its area
+       and timing. No setting is changed for all cells at once."
+     - ``flow/compact/config.mk`` and the files that it includes read
+   * - A22
+     - Documents and sections that the plan leaves at 1.3.
+     - Section Clock tree gives a trunk from the pin to the middle of the core
+       (A17), section Floorplan the 20 um channels of 1.0 and section Power
+       grid and layers 360 feed points per net. The Rennesa-NBE integration
+       notes give the 1.0 die, the 1.0 pin places (force pins from 115.680 to
+       131.544 um), 45 M7 straps per net and M8 rows for k = 0 to 7 on both
+       nets, and have no section on release 1.4. The Rennesa-NBE interface
+       gives no outline and needs no change.
+     - Wording fault, minor. Those sections should give release 1.4's figures
+       or point to section Area of release 1.4. The integration notes need a
+       section on release 1.4 (outline, pin places, 42 straps per net, VSS M8
+       rows for k = 0 to 6) before hand-off.
+     - specification, interface and integration notes read
+
+The following were not done. No stage of the 1.4 layout was built and none of
+the checks in the last column was run, so every verdict on timing,
+congestion, clock, IR and hold rests on the 1.3 reports and the 1.4
+floorplan DEF. The estimates in A7, A8 and A20 scale 1.3 figures by area or
+width and are not results. The routes through the slots and over the corner
+SRAMs were not estimated, and the place of the worst 1.3 IR drop was not
+read. The bench was not run, since the 1.4 netlist is byte-identical to the
+1.3 one, and ``signoff run --early`` was not run on the floorplan. The
+hand-off views of 1.4 do not exist yet.
