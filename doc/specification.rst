@@ -570,7 +570,7 @@ Memories
      - macro
      - size (um)
      - use
-     - power at an access a cycle
+     - power at an access a cycle, 1.0 GHz
    * - ``u_coord0``, ``u_coord1``
      - ``fakeram7_256x256``
      - 33.25 x 84.0
@@ -591,6 +591,9 @@ Memories
      - 8.36 x 33.6
      - pair-list FIFO, 128 words, read and write ports both on ``clk``
      - 1.5 mW
+
+From release 1.3 the clock is 1.2 GHz, and static IR and power count the
+SRAMs at 6.0, 3.6 and 1.8 mW, the same energy an access.
 
 The macros' Liberty is a typical view only, so sign-off derates them by 10%
 and every figure that rests on them is an estimate. Each wrapper carries the
@@ -932,11 +935,11 @@ run 18 gives 72.97 mW (runs 18 and 19).
 Area of release 1.4
 -------------------
 
-Release 1.4 is the 1.3 engine in a smaller outline: a die that carries its
-128 engines in 4.82 mm2 leaves 37,672 um2 to an engine, 85% of the 1.0 die.
-The function, the RTL, the clock of 833 ps, the port budgets, the cycle
-counts, the pins and their order, the signal layers M1 to M7 and the 2 um
-halos are those of 1.3. The netlist is the 1.3 synthesis, unchanged (``make
+Release 1.4 is the 1.3 engine in a smaller outline: a die of the family
+leaves each of its 128 engines at most 85% of the 1.0 die area, 37,672 um2
+(4.822 mm2 for the 128). The function, the RTL, the clock of 833 ps, the
+port budgets, the cycle counts, the pins with their edges, layers and
+order, the signal layers M1 to M7 and the 2 um halos are those of 1.3. The netlist is the 1.3 synthesis, unchanged (``make
 compact-same-synthesis``).
 
 Outline
@@ -945,8 +948,8 @@ Outline
 The die may take 37,672 um2 at 1.4:1 with the long edge east-west. Its core
 height is a multiple of 2.16 um, so that a macro flush with the north or
 south edge has its M4 pins on track, and the core keeps the 2.16 um margin
-of 1.0. Of the two heights beside the ideal one, 159.84 um (74 rows of
-2.16 um) gives the die nearer to 1.4:1, and the widest core of whole 0.054
+of 1.0. Of the two heights beside the ideal one, 159.84 um (74 steps of
+2.16 um, 592 rows) gives the die nearer to 1.4:1, and the widest core of whole 0.054
 um sites that keeps the die within the area is 225.126 um.
 
 .. list-table::
@@ -1028,9 +1031,9 @@ in 8,081 um2 at synthesis:
      - 10
 
 Of the 1,844 um2 that the flow added, the scan twins take 797, repair 505,
-hold buffers 447, the tree 97 and port buffers 49. Resizing moved 21,932
-cells of synthesis to another size or flavour for +33 um2 in all, and
-repair removed 1,030 of them. Taps take 159 um2 more. The nine SRAMs take
+hold buffers 447, the tree 97, port buffers 49 and ties 10. Resizing moved
+21,932 cells of synthesis to another size or flavour and adds 33 um2, and
+the 1,030 cells of synthesis that repair removed give back 95. Taps take 159 um2 more. The nine SRAMs take
 14,294 um2 and their 2 um halos 2,901 um2 inside the 1.3 core. With the
 same cells, SRAMs and halo area, the standard-cell region is 25,302 um2 at
 39.9% in the 1.3 core and 18,790 um2 at 53.7% in the 1.4 core.
@@ -1042,9 +1045,11 @@ report, after its derating of each layer, puts usage at 20%. M4 is the
 busiest layer (22% by the guides, 32% in the flow's report) and M6 next
 (18%, 29%). By region, the north band holds 19% and the channel of the
 force port 25%, with M3 at 36% and M5 at 31% there. The tightest windows of
-5 um stand round the pair FIFO under the inbound pins, at 36 to 39% over
-M2 to M7 and 55 to 57% on M4; the flow's own tightest spot, 98% of what
-detailed routing can fill, is one M6 gcell over the FIFO's read data pins.
+5 um lie beside the pair FIFO under the inbound pins, at 36 to 39% over
+M2 to M7 (55 and 57% on M4 in the two tightest). The 1.3 global route ends
+with two gcell edges on M6 over their derated capacity, both at the FIFO's
+edges, and the flow's own tightest spot, 98% of what detailed routing can
+fill, is one M6 gcell over the FIFO's read data pins.
 The first routes to overflow in a smaller core are therefore those at the
 FIFO's pin edge and in the force port's channel, where the pins crowd.
 
@@ -1066,9 +1071,9 @@ whole 84 um, so each pin edge needs rows in front of it.
 
 The 1.0 arrangement needs three channels in the south row, each between two
 facing pin edges. In this core they would be 14.1 um wide with 10.1 um of
-rows. The routed 1.3 block placed 584 to 793 um2 of cells in each of its
-three channels, 816 hold buffers in the channel of the force port alone, so
-at 10.1 um a channel would have to be filled to 70 to 94%.
+rows. Counted by cell centre in the routed 1.3 DEF, the block placed 584 to
+793 um2 of cells in each of its three channels, so at 10.1 um a channel
+would have to be filled to 70 to 94%.
 
 The 1.4 floorplan keeps the coordinate SRAMs in the north corners, the FIFO
 north in the middle and the banks in the south row, and turns the tables
@@ -1083,7 +1088,7 @@ outwards:
      - written by, read by
    * - ``u_coord0``, ``u_coord1``
      - north-west and north-east corners, MY and R0
-     - the middle, above the south row
+     - the middle, and below 88 um the slot beside the corner column
      - the parser from ``in_data[255:0]`` and ``in_data[511:256]``; the
        cluster buffer
    * - ``u_pairfifo``
@@ -1107,8 +1112,9 @@ outwards:
      - east, the rows under ``u_coord1``
      - the parser; lane 1, stages 4 and 5
 
-The rows under each corner SRAM (35 x 74 um) were the emptiest of the 1.3
-block (26% of their area in cells), and a table turned towards them finds
+The rows under each corner SRAM (35 x 89 um in 1.3, 38 x 74 um in 1.4)
+were the emptiest of the 1.3 block (26% of their area in cells, counted the
+same way), and a table turned towards them finds
 rows that no other macro uses. The south row is then ``u_table0 u_jacc0 |
 u_jacc1 u_jacc2 | u_jacc3 u_table1``: backs touch halo to halo at three
 joints, and two channels remain, each between the pin edges of one bank
@@ -1123,15 +1129,17 @@ pair.
      - holds
    * - west and east bank channels
      - 16.146 um
-     - 12.146 um
+     - 12.096 um, 11.880 um of them between the endcaps
      - the pins of two banks, their RAW logic and hold buffers, and half
        of the force port
    * - beside each corner column
-     - 7.034 um
-     - 3.034 um
-     - the table's clock gate; routes for the table's top pins (address,
-       enables, clock, 74 to 84 um up) and the corner SRAM's lowest pins,
-       which face each other across the gap between 76 and 86 um
+     - 7.034 um in the west, 6.980 um in the east
+     - 46 rows of 2.970 and 2.916 um between 75.9 and 88.3 um (2.754 and
+       2.700 um between the endcaps)
+     - the table's clock gate; routes for 18 pins of the table (the top
+       seven write-data bits, address, enables and clock) and the corner
+       SRAM's lowest 71 read-data pins, which face each other across the gap
+       between 76 and 88 um
    * - joints
      - 4.0 um
      - none
@@ -1142,8 +1150,10 @@ as a tap, so a narrow channel needs no tap of its own. The 1.0 script's
 floor of 18 um (14 um of rows) assumed rows too short to take a tap cell of
 their own.
 ``flow/compact/macros.tcl`` stops if a bank channel leaves under 10 um of
-rows: below that a channel would hold less than the 1.3 channels' cells
-for a pair of bank pin edges at 70% density.
+rows. Beside each bank the 1.3 block placed 150 to 165 um2 of the scatter,
+and the channel of the force port held 740 um2 with two banks and the whole
+force port, so a 1.4 channel is expected to hold about 550 um2, 9.4 um of
+rows at 70% density.
 
 The inbound pins stay on the north edge between the corner SRAMs, in the
 1.0 order, the atoms 0 and 1 and ``in_valid`` west of the FIFO and
@@ -1160,9 +1170,10 @@ The parser is expected under the inbound pins and beside the FIFO, the
 cluster buffer between the coordinate SRAMs' pin edges, lane 0 in the west
 half with its table stages under ``u_coord0`` and lane 1 in the east, the
 reducer between the lanes, and the scatter over the south row with its
-per-bank logic in the two channels. The stall decision then sits over the
-south middle, about 240 um by Manhattan distance from the farthest held
-register (1.0: about 260 um).
+per-bank logic in the two channels. The placer sets where the stall
+registers stand. In 1.3 they stood beside the sequencer, and the worst
+distribution path, to the enable of ``u_table1``'s gate, spanned 137 um. In
+1.4 no SRAM gate enable lies farther from that place.
 
 Power grid and clock tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1171,20 +1182,28 @@ The grid is that of section Power grid and layers, by the same script: M5
 and M6 straps every 2.7 um, M7 every 5.4 um as the supply pins, and the
 SRAMs' own M5 straps. The top's M8 straps every 21.6 um per net cross 42
 M7 straps of each net, at 336 VDD and 294 VSS feed points (360 each in
-1.0). The same power in 85% of the area raises the current density by
-about 18%, and the 1.3 drop was 0.33% of the 1% allowed.
+1.0). VSS has one row of feed points fewer, so its nearest M8 strap lies
+16.2 um below the FIFO's top (9.7 um in 1.0). The same power in 85% of the
+area raises the current density by about 18%, and the 1.3 drop was 0.33% of
+the 1% allowed.
 
 The tree is built as in 1.3: each SRAM clock gate beside its clock pin,
 just clear of the halo, a trunk from the west pin to the middle, and a
 tree with a bound on skew. The gates of ``u_table0`` and ``u_table1`` now
-stand in the slots beside the corner columns.
+stand in the slots beside the corner columns. The clock pin stands at 75
+um, below the top of the south row, where the middle of the core is the
+joint of ``u_jacc1`` and ``u_jacc2``. The trunk's second buffer therefore
+stands at the middle of the core on the first row above the south row,
+(114.7, 88.3) um (``flow/compact/clock_trunk.tcl``), and the script stops if
+a trunk buffer lies off the rows.
 
 What may change
 ~~~~~~~~~~~~~~~
 
-Cells the flow adds (repair and hold buffers, resized drivers, the tree)
-change only where a report of 1.4 gives a cause, with their area and
-timing on record. No setting is changed for all cells at once.
+The flow's settings for repair, hold and the tree are those of 1.3. A
+setting is changed only where a report of 1.4 gives the cause, and the
+change is recorded with its area and timing. No setting is changed for all
+cells at once.
 
 Scan
 ----
@@ -1217,6 +1236,10 @@ Release 1.3 chains the same 10,938 flops anew by location. As in 1.2,
 chains 3 and 7 hold 1,368 flops and do not invert and the other six hold
 1,367 and invert, but the order within a chain is that of the 1.3
 placement (run 18).
+
+Release 1.4 chains the same 10,938 flops anew by location on its own
+placement. The lengths and inversions are those of 1.2 and 1.3, since the
+bands are cut by count.
 
 .. list-table::
    :header-rows: 1
@@ -1419,6 +1442,10 @@ between ``u_jacc1`` and ``u_jacc2``. Backs of the bank pairs touch halo to
 halo. Every macro has a 2 um placement halo, lies on the manufacturing grid,
 flush with the core edge, in R0 or MY only. Clock, reset and scan pins are on
 the west edge below ``u_coord0``.
+
+Releases 1.2 and 1.3 keep this outline and these places. Release 1.4 has an
+outline, SRAM places and force pin places of its own (section Area of
+release 1.4).
 
 Power grid and layers
 ---------------------
