@@ -12,10 +12,12 @@ export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/compact/pins.tcl
 # clock tree: the 1.3 gates and trunk, whose end moves above the south row
 export PRE_CTS_TCL = $(FLOW_DIR)/compact/clock_trunk.tcl
 
-# where the pair FIFO stands (north or southwest), and the density cap in
-# percent of the partial blockages that flow/compact/macros.tcl sets
+# where the pair FIFO stands (north or southwest), and the soft blockages
+# that flow/compact/macros.tcl sets round it and at the bank channels' ends
 export NBE_FIFO_PLACE ?= north
-export NBE_DENSITY_CAP ?= 100
+export NBE_FIFO_KEEPOUT ?= 1
+export NBE_FIFO_KEEPOUT_UM ?= 10
+export NBE_CHANNEL_KEEPOUT ?= bottom
 
 # 4 um of halos and a 3 um slot for the table's clock gate
 export NBE_EDGE_GAP = 7.0

@@ -89,32 +89,36 @@ foreach {wrapper orientation gap} [list \
 puts [format "Macro channels: %.3f um between bank pin edges, %.3f um beside each corner column" \
   $channel [expr {([lindex [[$sram(u_table0) getBBox] xMin] 0] / double($dbu)) - $row_left}]]
 
-# Partial blockages cap the cell density where the first global route
-# overflowed: round the FIFO in the north band, and at both ends of each
-# bank channel, where the force pins and the banks' end pins meet.
-proc cap_density {x0 y0 x1 y1 percent} {
+# Soft blockages keep global placement out of the places where the first
+# global route overflowed, and leave them to legalisation and repair: beside
+# and below the FIFO, whose column of the north band takes horizontal routes
+# on M6 alone, and at the bottom (or both ends) of each bank channel.
+proc keep_out {x0 y0 x1 y1} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
     [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
-  $blockage setMaxDensity $percent
-  puts [format "Macro density cap %.0f%% over %.2f %.2f %.2f %.2f um" $percent $x0 $y0 $x1 $y1]
+  $blockage setSoft
+  puts [format "Macro soft blockage over %.2f %.2f %.2f %.2f um" $x0 $y0 $x1 $y1]
 }
-set cap $::env(NBE_DENSITY_CAP)
-if {$cap < 100} {
-  if {$::env(NBE_FIFO_PLACE) ne "southwest"} {
-    set box [$sram(u_pairfifo) getBBox]
-    set fifo_box [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}]
-    lassign $fifo_box fx0 fy0 fx1 fy1
-    cap_density [expr {$fx0 - $halo - 10}] [expr {$fy0 - $halo - 16}] [expr {$fx0 - $halo}] $core_top $cap
-    cap_density [expr {$fx1 + $halo}] [expr {$fy0 - $halo - 16}] [expr {$fx1 + $halo + 10}] $core_top $cap
-    cap_density [expr {$fx0 - $halo}] [expr {$fy0 - $halo - 16}] [expr {$fx1 + $halo}] [expr {$fy0 - $halo}] $cap
-  }
+if {$::env(NBE_FIFO_KEEPOUT) && $::env(NBE_FIFO_PLACE) ne "southwest"} {
+  set box [$sram(u_pairfifo) getBBox]
+  lassign [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}] \
+    fifo_left fifo_bottom fifo_right fifo_top
+  set depth $::env(NBE_FIFO_KEEPOUT_UM)
+  keep_out [expr {$fifo_left - $halo - $depth}] [expr {$fifo_bottom - $halo - $depth}] [expr {$fifo_left - $halo}] $core_top
+  keep_out [expr {$fifo_right + $halo}] [expr {$fifo_bottom - $halo - $depth}] [expr {$fifo_right + $halo + $depth}] $core_top
+  keep_out [expr {$fifo_left - $halo}] [expr {$fifo_bottom - $halo - $depth}] [expr {$fifo_right + $halo}] \
+    [expr {$fifo_bottom - $halo}]
+}
+if {$::env(NBE_CHANNEL_KEEPOUT) ne "none"} {
   foreach {west east} {u_jacc0 u_jacc1 u_jacc2 u_jacc3} {
-    set x0 [expr {double([[$sram($west) getBBox] xMax]) / $dbu + $halo}]
-    set x1 [expr {double([[$sram($east) getBBox] xMin]) / $dbu - $halo}]
-    cap_density $x0 $core_bottom $x1 [expr {$core_bottom + 12}] $cap
-    cap_density $x0 [expr {$core_bottom + $bank_height - 12}] $x1 [expr {$core_bottom + $bank_height + $halo}] $cap
+    set left [expr {double([[$sram($west) getBBox] xMax]) / $dbu + $halo}]
+    set right [expr {double([[$sram($east) getBBox] xMin]) / $dbu - $halo}]
+    keep_out $left $core_bottom $right [expr {$core_bottom + 12}]
+    if {$::env(NBE_CHANNEL_KEEPOUT) eq "ends"} {
+      keep_out $left [expr {$core_bottom + $bank_height - 12}] $right [expr {$core_bottom + $bank_height + $halo}]
+    }
   }
 }
 
