@@ -674,6 +674,13 @@ ps at FF with the late derate, with the SRAM clock pins at 243.0 to 256.2
 ps at SS, and a derated skew of 62.5, 45.8 and 38.4 ps (27.0, 20.3 and 18.1
 ps without derates).
 
+Release 1.4 builds the same tree in its own outline, with the trunk's
+second buffer on the first row above the south row (section Area of
+release 1.4). Run 22 gives 223.2 to 252.9 ps of insertion at SS, 170.7 to
+191.1 ps at TT and 141.9 to 158.7 ps at FF with the late derate, with the
+SRAM clock pins at 236.0 to 249.5 ps at SS, and a derated skew of 62.4,
+44.5 and 36.5 ps (28.2, 19.4 and 16.0 ps without derates).
+
 SRAM clock gating
 -----------------
 
@@ -1457,6 +1464,9 @@ that are the block's supply pins. M5 straps cross each RAM at 2.7 um and the
 pair FIFO at 1.35 um to reach their M4 rails. The FIFO draws about ten times
 a RAM's power per area, so it has the denser straps. The vias between M6 and
 M7 use a cut pitch of 0.34 by 0.08 um, which the kit's via spacing needs.
+
+Release 1.4 keeps this grid in its smaller outline, with 42 M7 straps per
+net and 336 VDD and 294 VSS feed points (section Area of release 1.4).
 
 The statement of work allows 3% of static IR drop per rail, and the drops of
 the levels add. The block keeps 1% from its M7 pins, and 2% is left to the

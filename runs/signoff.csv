@@ -13,6 +13,20 @@ nbe,setup_slack_ns,0.024148
 nbe,synth_cells,50868
 nbe,timed_endpoints,47368
 nbe,wire_length_um,530707
+nbe_compact,bench_cycles,11920
+nbe_compact,bench_sustained_pct,99.69
+nbe_compact,cell_area_um2,9989.69
+nbe_compact,core_area_um2,35984.1
+nbe_compact,die_area_um2,37665.9
+nbe_compact,excepted_endpoints,0
+nbe_compact,exceptions,2
+nbe_compact,hold_slack_ns,0.008696
+nbe_compact,period_ns,0.833
+nbe_compact,power_mw,73.4705
+nbe_compact,setup_slack_ns,0.027409
+nbe_compact,synth_cells,53648
+nbe_compact,timed_endpoints,47404
+nbe_compact,wire_length_um,538508
 nbe_eco,bench_cycles,11920
 nbe_eco,bench_sustained_pct,99.69
 nbe_eco,cell_area_um2,9695.44
