@@ -209,10 +209,73 @@ SRAMs' typical-only views are estimates.
      - 0
      - 9,635, 9,695, 9,826, 9,925
      - "Runs 18 and 19: release 1.3, 1.2 GHz"
+   * - 20
+     - work tree on 0614ab5, with the trunk script of d934911
+     - 1.4 floorplan as planned, global route
+     - +7.3 (placed)
+     - 0
+     - +22.2 (ideal)
+     - 104
+     - not routed
+     - 9,388
+     - "Runs 20 to 23: release 1.4, 85% of the 1.0 die area"
+   * - 21a
+     - work tree on d934911, settings on the command line
+     - soft blockages round the FIFO and at both channel ends, global route
+     - +2.7 (placed)
+     - 0
+     - +22.3 (ideal)
+     - 37
+     - not routed
+     - 9,409
+     - "Runs 20 to 23: release 1.4, 85% of the 1.0 die area"
+   * - 21b
+     - work tree on d934911, settings on the command line
+     - FIFO in the south-west corner, global route
+     - +12.2 (placed)
+     - 0
+     - +19.7 (ideal)
+     - 52
+     - not routed
+     - 9,443
+     - "Runs 20 to 23: release 1.4, 85% of the 1.0 die area"
+   * - 21c
+     - work tree on d934911, settings on the command line
+     - soft blockage round the FIFO, global route, then a detailed route as a probe
+     - +9.4 (placed)
+     - 0
+     - not read
+     - 25
+     - 0 router violations
+     - 9,399
+     - "Runs 20 to 23: release 1.4, 85% of the 1.0 die area"
+   * - 21d
+     - work tree on d934911, settings on the command line
+     - 21c with soft blockages over the channel bottoms, global route
+     - +5.5 (placed)
+     - 0
+     - not read
+     - 15
+     - not routed
+     - 9,383
+     - "Runs 20 to 23: release 1.4, 85% of the 1.0 die area"
+   * - 22
+     - c8196f5
+     - 21d in build/compact, whole flow, sign-off in the work tree, recorded
+     - +27.4 (+5.5 placed)
+     - 0
+     - +8.7 (FF)
+     - 15
+     - 0
+     - 9,990
+     - "Runs 20 to 23: release 1.4, 85% of the 1.0 die area"
 
 Runs 03 to 05 are estimated after the tree, with propagated clocks at SS and
-FF together. Runs 06 to 19 are sign-off's readings with extracted parasitics;
-run 18's placed figure uses ideal clocks and estimated wires.
+FF together. Runs 06 to 19 and 22 are sign-off's readings with extracted
+parasitics; the placed figures of runs 18, 20, 21 and 22 use ideal clocks
+and estimated wires. From run 20 the overflow counts gcell edges over the
+global router's derated capacity; in runs 20 to 22 every such edge still
+had free tracks.
 
 ``nbe_placed.png`` shows run 02: the coordinate SRAMs in the north corners,
 the pair FIFO between the inbound pins, and the tables and accumulator banks
@@ -229,3 +292,10 @@ SRAMs where 1.0 placed them.
 
 ``nbe_fast_routed.png`` shows run 18's 1.3 block, routed and filled, in the
 same outline and with the SRAMs in the same places.
+
+``nbe_compact_floorplan.png`` shows the 1.4 floorplan of run 20 before
+placement: the coordinate SRAMs in the north corners, the pair FIFO in the
+middle of the north edge, and the south row with the tables facing
+outwards and the two bank channels.
+
+``nbe_compact_routed.png`` shows run 22's 1.4 block, routed and filled.
