@@ -1463,3 +1463,72 @@ SRAMs were not estimated, and the place of the worst 1.3 IR drop was not
 read. The bench was not run, since the 1.4 netlist is byte-identical to the
 1.3 one, and ``signoff run --early`` was not run on the floorplan. The
 hand-off views of 1.4 do not exist yet.
+
+The proposed text of A1 to A7, A12 to A14, A17 to A19 and A21 was applied to
+the specification in commit 44d56bd, after this table. The trunk fix of A17
+is ``flow/compact/clock_trunk.tcl`` (commit d934911), which moves the
+trunk's second buffer to the first row above the south row and stops when a
+trunk buffer lies off the rows. For A22, sections Floorplan, Clock tree and
+Power grid and layers point to the 1.4 section (commits 44d56bd and 4d80cc2),
+and the integration notes have a section Release 1.4. A8 to A11, A15, A16
+and A20 ask for nothing in the text.
+
+The first layouts then gave the figures that the table asks for (runs 20 to
+22, record "Runs 20 to 23: release 1.4, 85% of the 1.0 die area"):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - rows
+     - figure asked for
+     - run 22, unless another run is named
+   * - A1, A2
+     - the abstract's pins and outline
+     - ``make compact-lef-check`` passes: 665 pins in the 1.0 order, edges,
+       layers and shape sizes, 37,665.9 um2
+   * - A4, A8
+     - no gcell edge over capacity within 10 um of the FIFO
+     - run 20 had 72 edges over the derated capacity in the FIFO's column;
+       with a soft blockage 10 um round the FIFO, none lies within 10 um of
+       it
+   * - A5, A7, A20
+     - at most 700 um2 of cells per bank channel, the hold buffers there,
+       no overflow in the channels
+     - 561 and 576 um2 of cells (55.0% and 56.4% of the rows), 618 and 564
+       hold buffers. 11 gcell edges stay over the derated capacity, by one
+       track each with free tracks, where M6 leaves the west channel over
+       ``u_jacc1``; the detailed route ends with no violation. The force
+       port's register was not counted by channel
+   * - A9, A10, A11
+     - broadcast, RAW add, drain, ``force_ready`` positive at SS
+     - the worst setup path at SS is the broadcast from the sequencer's
+       step register into lane 0's stage 1, +27.4 ps at sign-off; the
+       drain's read of ``u_jacc1`` sets the SRAM margin (x1.665);
+       ``force_ready`` sets the worst setup path at TT and FF (+147.9 and
+       +198.1 ps) and inputs meet setup at SS by +62.6 ps
+   * - A12
+     - both stall halves positive at SS, TT and FF
+     - decision setup +93.6, +310.2 and +430.3 ps, distribution setup
+       +152.4, +347.5 and +452.2 ps, SRAM gate enables +214.1, +405.6 and
+       +510.2 ps, every hold positive
+   * - A13
+     - static drop under 1%, with the worst VSS spot
+     - 0.41% on VDD and 0.32% on VSS; the worst VSS drop lies at (93.3,
+       74.0) um in the west bank channel, not at the FIFO
+   * - A15
+     - hold at FF positive, with the hold buffers
+     - +8.7 ps at FF; 5,379 hold buffers of 455 um2 (1.3: 5,211 and 447)
+   * - A16, A17
+     - the trunk buffers at their places, insertion and skew within limits
+     - the trunk's second buffer at (114.264, 88.290) um, 0.432 um west of
+       where the script put it; insertion 223.2 to 252.9 ps at SS with the
+       SRAM pins at 236.0 to 249.5 ps, skew 62.4, 44.5 and 36.5 ps
+   * - A18
+     - chain lengths and the shift check
+     - chains 3 and 7 hold 1,368 flops and the other six 1,367; ``make
+       compact-scan-shift`` passes 8 of 8
+   * - A19
+     - no overflow in the slots, table writes positive at SS
+     - no gcell edge over capacity in either slot; register to SRAM input
+       meets setup at SS by +97.3 ps, at ``u_table0``'s write data

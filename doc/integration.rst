@@ -780,6 +780,93 @@ stand-alone view than in the sign-off view, within the 14.7 to 20.0 ps of
 the other inputs, so the margin of 28, 17 and 11 ps kept for 1.0 to 1.2 at
 SS, TT and FF covers it.
 
+Release 1.4
+-----------
+
+Release 1.4 is the 1.3 engine in a smaller outline (Rennesa-NBE
+specification, section Area of release 1.4). The netlist is the 1.3
+synthesis, and the layout is new, with the SRAMs placed anew and the pins
+at new places along the same edges. The figures below are from run 22
+(record "Runs 20 to 23: release 1.4, 85% of the 1.0 die area").
+
+``make compact-handoff-views`` writes the views of 1.4 by the rules of
+section Hand-off views into ``build/compact/handoff``, with the same file
+set and a manifest that names the commit and run. ``make compact-lef-check``
+holds the 1.4 abstract to the 1.0 abstract: the same 665 pins in the same
+order, with the same direction, use, layers and shape sizes, each signal pin
+on its 1.0 edge, the obstructions on the same layers, and an outline within
+37,672 um2 with its long edge east-west.
+
+What does not change for a top: the function at the ports and the order of
+the results, the clock of 833 ps and its uncertainty, the port budgets of
+1.3, every latency in cycles, the pin edges, layers and order, the single
+clock port, the reset, and the scan ports and mode ``shift`` at 100 MHz.
+
+What changes for a top:
+
+* The die is 229.446 x 164.160 um (37,666 um2), with the core 2.16 um
+  inside it.
+* The pins stand at new places. Coordinates are from the lower-left corner
+  of the die, and every pin is the 0.024 x 0.084 um rectangle of 1.0.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - ports
+       - edge, layer
+       - position (um)
+     * - ``in_data[255:0]``, ``in_valid``
+       - north, M5
+       - x = 37.548 to 108.396
+     * - ``in_ready``, ``in_data[511:256]``
+       - north, M5
+       - x = 121.020 to 191.916
+     * - ``force_data[63:0]``, ``force_valid``
+       - south, M5
+       - x = 81.996 to 93.948
+     * - ``force_ready``, ``force_data[127:64]``
+       - south, M5
+       - x = 135.564 to 147.516
+     * - ``scan_in[7:0]``, ``scan_out[7:0]``
+       - west, M4
+       - y = 4.044 to 65.916, alternating from ``scan_in[0]``
+     * - ``scan_en``, ``rst_n``, ``clk``
+       - west, M4
+       - y = 71.004, 73.020 and 74.988
+
+  The force port is split between the two bank channels of the south edge,
+  in the 1.0 order.
+* VDD and VSS leave the block as 42 M7 straps each, 0.544 um wide at a
+  pitch of 5.4 um from y = 2.151 to 162.009 um, VDD centred at x = 5.248 +
+  5.4k um and VSS at x = 4.160 + 5.4k um (k = 0 to 41). With the top's M8
+  straps as in section Power (VDD at y = 5.4 + 21.6k um for k = 0 to 7,
+  VSS at y = 16.2 + 21.6k um for k = 0 to 6), the block is fed at 336 VDD
+  and 294 VSS points.
+* The block draws 73.47 mW on the workload at TT, or 1.95 mW per 1,000 um2 of its die
+  (1.3: 72.97 mW, 1.65 mW per 1,000 um2). Static IR from the M7 pins is
+  0.41% on VDD and 0.32% on VSS of the 1% that the block keeps. The figures rest on the SRAMs'
+  typical-only views and are estimates.
+* The mean arrival at the registers, from which the port budgets count, is
+  222.1 ps at SS, 169.6 ps at TT and 140.7 ps at FF in the hand-off
+  constraints of 1.4 (1.3: 230.1, 175.8 and 146.0 ps). The SRAM clock pins
+  arrive 236.0 to 249.5 ps after the edge at SS with the late derate.
+  Insertion at the registers is 223.2 to 252.9 ps at SS, 170.7 to 191.1 ps
+  at TT and 141.9 to 158.7 ps at FF, and the derated skew 62.4, 44.5 and
+  36.5 ps. A top balanced to 1.3's clock must be balanced again.
+* Setup inside the block is +27.4 ps at SS and hold +8.7 ps at FF in the
+  sign-off view, so a top that times the block flat should keep the margin
+  of section Hierarchy.
+* The chains have the lengths and parities of 1.2 and 1.3 (chains 3 and 7
+  hold 1,368 flops and do not invert, the other six hold 1,367 and
+  invert), in the order of the 1.4 placement, so the top's test patterns
+  must be generated again from the 1.4 netlist.
+
+The read-back of the stand-alone constraints at SS gives ``in_valid`` 21.3
+ps more setup slack than the sign-off view, and the other inputs 17.0 to
+17.3 ps, so the margin of 28, 17 and 11 ps kept for 1.0 to 1.2 at SS, TT
+and FF covers it. Over every port, mode ``func`` reads back with 9.6 to
+29.9 ps more slack than the sign-off view.
+
 Hierarchy
 ---------
 
