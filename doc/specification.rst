@@ -1182,6 +1182,16 @@ registers stand. In 1.3 they stood beside the sequencer, and the worst
 distribution path, to the enable of ``u_table1``'s gate, spanned 137 um. In
 1.4 no SRAM gate enable lies farther from that place.
 
+The first layouts showed two places where routes crowd in this core
+(runs 20 and 21). Over the FIFO the macro blocks M2 to M4, so every route
+from west to east across its column of the north band has M6 alone, and
+the banks' channels exchange the scatter's signals over the south row on M6
+and along the die edge under it. Soft blockages therefore keep global
+placement out of a 10 um ring round the FIFO (west, east and south of its
+halo) and out of the bottom 12 um of each bank channel, and leave those
+rows to legalisation and repair (``NBE_FIFO_KEEPOUT`` and
+``NBE_CHANNEL_KEEPOUT`` in ``flow/compact/config.mk``).
+
 Power grid and clock tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1211,6 +1221,17 @@ The flow's settings for repair, hold and the tree are those of 1.3. A
 setting is changed only where a report of 1.4 gives the cause, and the
 change is recorded with its area and timing. No setting is changed for all
 cells at once.
+
+Result
+~~~~~~
+
+Run 22 meets every 1.4 limit in the sign-off's reading: setup +27.4 ps at
+SS, hold +26.8 ps at SS and +8.7 ps at FF, 73.47 mW on the workload, static
+drop 0.41% on VDD and 0.32% on VSS, and a die of 37,666 um2. Its 66,768
+cells take 9,990 um2, 64 um2 more than in 1.3, and fill 53.8% of the
+standard-cell region. Insertion and skew, both stall halves and the SRAM
+margin are given in the record "Runs 20 to 23: release 1.4, 85% of the 1.0
+die area".
 
 Scan
 ----
