@@ -51,15 +51,24 @@ $(addprefix compact-,$(COMPACT_NETLIST_CHECKS)): compact-%: $(FAST_SRC)/applied
 
 # The 1.4 synthesis runs on the 1.3 RTL and constraints with the same
 # settings, so it must be the 1.3 netlist byte for byte.
-.PHONY: compact-same-synthesis
+SAME_SYNTH_REFERENCE ?= $(FAST_BUILD)/synth/nbe.v
+
+.PHONY: compact-same-synthesis compact-same-synthesis-fault
 
 compact-same-synthesis: $(FAST_SRC)/applied
 	@$(FAST_MAKE) synth
 	@$(COMPACT_MAKE) synth
-	@if cmp -s $(FAST_BUILD)/synth/nbe.v $(COMPACT_BUILD)/synth/nbe.v; then \
-		echo "PASS compact-same-synthesis: $(COMPACT_BUILD)/synth/nbe.v equals the 1.3 synthesis," \
+	@if cmp -s $(SAME_SYNTH_REFERENCE) $(COMPACT_BUILD)/synth/nbe.v; then \
+		echo "PASS compact-same-synthesis: $(COMPACT_BUILD)/synth/nbe.v equals $(SAME_SYNTH_REFERENCE)," \
 			"sha256 $$(sha256sum < $(COMPACT_BUILD)/synth/nbe.v | cut -c1-16)"; \
-	else echo "FAIL compact-same-synthesis: $(COMPACT_BUILD)/synth/nbe.v differs from the 1.3 synthesis"; exit 1; fi
+	else echo "FAIL compact-same-synthesis: $(COMPACT_BUILD)/synth/nbe.v differs from $(SAME_SYNTH_REFERENCE)"; exit 1; fi
+
+# the 1.2 synthesis, made for 1.0 ns, must fail the comparison
+compact-same-synthesis-fault: $(FAST_SRC)/applied
+	@$(LP_MAKE) synth
+	@if $(MAKE) --no-print-directory compact-same-synthesis SAME_SYNTH_REFERENCE=$(LP_BUILD)/synth/nbe.v; then \
+		echo "compact-same-synthesis-fault: the 1.2 synthesis passed"; exit 1; fi
+	@echo "compact-same-synthesis-fault: the 1.2 synthesis failed the comparison, as it must"
 
 compact-power-sources: $(FAST_SRC)/applied
 	@$(COMPACT_MAKE) power-sources POWER_TOML=signoff/nbe_compact.toml
