@@ -282,6 +282,55 @@ What failed or went unchecked
   bench, ``--only mutants``, with signoff 1.6d. The mutant check stopped in
   86 s with the same message (``Can't find definition of 'stall_core' in
   dotted variable/method: 'dut.stall_core'``). The row stays open.
+- The project's new checks were each seen to fail on a bad input: the
+  abstract check on a pin turned onto another edge and on an outline over
+  the goal (``make compact-lef-check-fault``), the floorplan check under the
+  1.4 rules on the 1.3 layout (130 force pins outside the bank channels)
+  and on the planted faults of ``make compact-check-floorplan-fault``, the
+  synthesis comparison on the 1.2 synthesis (``make
+  compact-same-synthesis-fault``), and the macro script's channel floor
+  with an edge gap of 12 um (``FLW-0902``, channels of 11.12 um with 7.12
+  um of rows). The clock trunk script's stop for a buffer off the rows was
+  not seen to fail: no run put a trunk buffer off the rows after the fix.
 - The figures of runs 21a to 21d are from builds outside ``build/compact``
   with the candidates' settings on make's command line. Only run 22's
   settings are committed, as the defaults of ``flow/compact/config.mk``.
+
+Run 23: clean checkout
+----------------------
+
+``make signoff`` from a clean checkout of commit 4d80cc2, with ``build/``
+on an empty folder, took 6,402 s on eight threads. It rebuilt all five
+releases from the RTL, the patches and the scripts, and printed:
+
+.. code-block:: text
+
+   release 1.0: 13 passed, 0 failed
+         SIGNOFF PASS nbe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   release 1.1: 14 passed, 0 failed
+         SIGNOFF PASS nbe_eco: 31 passed; not applicable: antenna, rebuilt, levels
+   release 1.2: 18 passed, 0 failed
+         SIGNOFF PASS nbe_lp: 31 passed; not applicable: antenna, rebuilt, levels
+   release 1.3: 18 passed, 0 failed
+         SIGNOFF PASS nbe_fast: 31 passed; not applicable: antenna, rebuilt, levels
+   release 1.4: 14 passed, 0 failed
+         SIGNOFF PASS nbe_compact: 31 passed; not applicable: antenna, rebuilt, levels
+   signoff: signed off
+
+The final DEFs of 1.0 (``d7563705...``), 1.1 (``78ae8914...``), 1.2
+(``08c437c4...``) and 1.3 (``1601b1c7...``) equal run 19's, and that of
+1.4 (``8c2d6d5d...``) equals run 22's, so every figure above holds for the
+clean build. The record check of ``nbe_compact`` compared the figures with
+``runs/signoff.csv`` and passed.
+
+``signoff run signoff/nbe_compact.toml --release`` on run 23's build, once,
+printed "SIGNOFF PASS nbe_compact: 31 passed; not applicable: antenna,
+rebuilt, levels". At the release bars the design's own bench caught 28 of
+30 mutants (survivors 4 and 16) and 17 of 20 control mutants (survivors 91,
+92 and 95), as in 1.2 and 1.3. Release 1.4 is commit 4d80cc2.
+
+``make compact-handoff-views RUN=23`` on the same build wrote the views of
+1.4 with a manifest that names commit 4d80cc2 and run 23 (the GDS
+``a091a0de...``, the LEF ``82dade80...``), and ``make compact-lef-check``
+passed on them.
+

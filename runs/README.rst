@@ -269,13 +269,25 @@ SRAMs' typical-only views are estimates.
      - 0
      - 9,990
      - "Runs 20 to 23: release 1.4, 85% of the 1.0 die area"
+   * - 23
+     - 4d80cc2
+     - make signoff, clean checkout, all five signed off: release 1.4
+     - +24.1 (1.0), +19.3 (1.1), +30.4 (1.2), +15.8 (1.3), +27.4 (1.4)
+     - 0
+     - +9.9, +9.9, +10.0, +10.0, +8.7 (FF)
+     - 0 (1.0), 22 (1.2), 2 (1.3), 15 (1.4), over the derated capacity
+     - 0
+     - 9,635, 9,695, 9,826, 9,925, 9,990
+     - "Runs 20 to 23: release 1.4, 85% of the 1.0 die area"
 
 Runs 03 to 05 are estimated after the tree, with propagated clocks at SS and
-FF together. Runs 06 to 19 and 22 are sign-off's readings with extracted
+FF together. Runs 06 to 19, 22 and 23 are sign-off's readings with extracted
 parasitics; the placed figures of runs 18, 20, 21 and 22 use ideal clocks
 and estimated wires. From run 20 the overflow counts gcell edges over the
-global router's derated capacity; in runs 20 to 22 every such edge still
-had free tracks.
+global router's derated capacity; in runs 20 to 23 every such edge still
+had free tracks. The rows before run 20 give 0 where no edge lacked a free
+track: counted over the derated capacity, the 1.2 layout (runs 16 and 17)
+had 22 such edges and the 1.3 layout (runs 18 and 19) 2.
 
 ``nbe_placed.png`` shows run 02: the coordinate SRAMs in the north corners,
 the pair FIFO between the inbound pins, and the tables and accumulator banks
