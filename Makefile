@@ -358,6 +358,7 @@ include tb/eco_bench.mk
 include flow/lp.mk
 include flow/fast.mk
 include flow/compact.mk
+include flow/spare.mk
 include scripts/area_budget.mk
 include lp/bench.mk
 include lp/held_reads.mk
