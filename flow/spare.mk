@@ -143,3 +143,21 @@ spare-clock-trunk-fault:
 		$(LAYOUT_RUN) $(REPO_DIR)/tests/faults/trunk_off_row.tcl > $(SPARE_LOGS)/trunk_fault.log 2>&1; status=$$?; \
 	grep "^trunk fault\|^PASS trunk\|^FAIL trunk" $(SPARE_LOGS)/trunk_fault.log || tail -20 $(SPARE_LOGS)/trunk_fault.log; \
 	[ $$status -eq 0 ] && grep -q "^PASS trunk fault" $(SPARE_LOGS)/trunk_fault.log
+
+# the routed block with its spare groups marked
+.PHONY: spare-picture-spares
+spare-picture-spares: spare-inventory
+	@DEF=$(SPARE_RESULTS)/6_final.def PNG=$(SPARE_REPORTS)/spares_full.png PLATFORM_DIR=$(PLATFORM_DIR) \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit scripts/picture_spares.tcl \
+		> $(SPARE_LOGS)/picture_spares.log 2>&1 || { tail -20 $(SPARE_LOGS)/picture_spares.log; exit 1; }
+	python3 scripts/mark_spares.py $(SPARE_INVENTORY_DIR)/spare_list.csv 229.446 $(SPARE_REPORTS)/spares_full.png \
+		$(SPARE_REPORTS)/spares.png
+
+# the area budget of the routed 1.5 block against its synthesis, as for 1.4
+.PHONY: spare-area-budget
+spare-area-budget:
+	@mkdir -p $(SPARE_BUILD)/budget
+	@ODB=$(SPARE_RESULTS)/6_final.odb SYNTH=$(SPARE_BUILD)/synth/nbe.v REPORT=$(SPARE_BUILD)/budget/area_budget_routed.txt \
+		GOAL_DIE_AREA=37672 $(LAYOUT_RUN) $(REPO_DIR)/scripts/area_budget.tcl > $(SPARE_BUILD)/budget/area_budget_routed.log 2>&1 || \
+		{ grep "^FAIL" $(SPARE_BUILD)/budget/area_budget_routed.log || tail -20 $(SPARE_BUILD)/budget/area_budget_routed.log; exit 1; }
+	@cat $(SPARE_BUILD)/budget/area_budget_routed.txt

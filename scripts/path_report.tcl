@@ -28,9 +28,21 @@ if {![file readable $::env(SPEF)] || [catch {read_spef $::env(SPEF)} message]} {
 # unannotated, so the report fails when more than 1% of the nets have none.
 set block [ord::get_db_block]
 set nets [llength [$block getNets]]
-with_output_to_variable annotation {report_parasitic_annotation}
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> drivers]} {
   unreadable "no parasitic annotation count"
+}
+# an output with no net, such as a spare cell's (release 1.5), has nothing to annotate
+set unannotated 0
+foreach line [lrange [split $annotation "\n"] 1 end] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Found *" $name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {$pin eq "" || [lsearch -exact {"" NULL} [get_nets -quiet -of_objects $pin]] < 0} {
+    incr unannotated
+  }
 }
 if {$unannotated > 0.01 * $nets} {
   unreadable "$unannotated of $nets nets have no parasitics from $::env(SPEF)"
@@ -96,6 +108,9 @@ proc cell_stage {cell} {
     }
   } elseif {[regexp {^(u_\w+)\.} $name -> unit] && [dict exists $::units $unit]} {
     return "[dict get $::units $unit][expr {$gate ? " clock gate" : ""}]"
+  } elseif {[regexp {^spare_\d+_flop_\d+$} $name]} {
+    # release 1.5: a spare flop, on a scan chain and unused by the logic
+    return "spare flop"
   }
   dict set ::unmapped $name 1
   return unmapped

@@ -272,7 +272,7 @@ proc spare_group {tx ty window} {
   set ties [expr {int(ceil(double([llength $tied]) / $::spare_tie_fanout))}]
   for {set k 0} {$k < $ties} {incr k} {
     set tie [odb::dbInst_create $::spare_block [spare_master $::spare_tie_master] "spare_${number}_tie_$k"]
-    set net [odb::dbNet_create $::spare_block "spare_${number}_tie_$k"]
+    set net [odb::dbNet_create $::spare_block "spare_${number}_tie_${k}_low"]
     [$tie findITerm L] connect $net
     foreach pin [lrange $tied [expr {$k * $::spare_tie_fanout}] [expr {($k + 1) * $::spare_tie_fanout - 1}]] {
       $pin connect $net

@@ -17,7 +17,7 @@ def main(def_path, out_dir):
         text = handle.read()
     nets_at = text.index("\nNETS ")
     # untied: the first tie net's first spare gate input
-    tie = re.compile(r"^(\s*- (spare_\d+_tie_\d+) .*?)( \( (spare_\d+_(?!tie|flop)[a-z0-9]+_\d+) (\w+) \))", re.M)
+    tie = re.compile(r"^(\s*- (spare_\d+_tie_\d+\S*) .*?)( \( (spare_\d+_(?!tie|flop)[a-z0-9]+_\d+) (\w+) \))", re.M)
     match = tie.search(text, nets_at)
     if not match:
         sys.exit("break_spares.py: no tie net with a spare gate input")
