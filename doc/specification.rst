@@ -1233,6 +1233,212 @@ standard-cell region. Insertion and skew, both stall halves and the SRAM
 margin are given in the record "Runs 20 to 23: release 1.4, 85% of the 1.0
 die area".
 
+Spare cells
+-----------
+
+Release 1.5 is the 1.4 block with spare cells designed in, so that a late
+functional fix can be made in metal only: the gates that it needs already
+stand in the layout, with their inputs held, and the fix only cuts and
+connects wires. The netlist, constraints, floorplan, grid and clock trunk
+are those of 1.4; the spares are made by the layout after synthesis
+(``flow/spare/spares.tcl``), so the synthesised netlist stays the RTL's and
+is the 1.4 synthesis byte for byte.
+
+The mix
+~~~~~~~
+
+A late fix in this design is control logic: a wrong compare, a missing
+enable, a status bit. The 1.4 synthesis holds 53,648 cells, of which 10,935
+flops, 408 clock gates, about 11,200 inverters, 9,300 AND-OR and OR-AND
+cells (AO21, AO22, AO32, OA21 and their kin), 6,800 XOR and XNOR cells,
+5,000 full adders, 3,700 AND and OR cells and 2,200 NAND and NOR cells. The
+lanes (17,835 and 17,941 cells) are arithmetic; the scatter (7,201), the
+parser (2,502), the reducer (2,381), the cluster buffer (2,165) and the
+sequencer (849) hold the control that a fix is likely to touch.
+
+The 1.1 functional ECO (section Saturation report) added 562 cells, since it
+copied the synthesised cones of five new registers. Made by hand at gate
+level, the same bit takes five flops (one stage 9 flag a lane, the scatter's
+``saturation_seen`` and ``saturation_report``, and the output bit) and
+about 15 gates: the compare of the drain word with 1,023 where no existing
+net already gives it (a NAND4 and NOR2 tree of four to five cells), the set
+and clear of ``saturation_seen`` (an AO21 with an inverter, an AND for the
+reset), the capture of ``saturation_report`` (an AO22 as a 2:1 mux, an AND
+for the reset), the output bit's load (an AO22 and an AND) and the lane
+flags' OR (an OR2). A lane flag sits behind the lane's stall clock gate,
+whose enable a spare flop on the free clock must copy as a recirculating
+mux (one more AO22 and an inverter).
+
+One group of spares therefore holds 17 cells of the kit's LVT flavour (the
+middle one of the three that the block uses; a metal-only fix cannot change
+a cell's Vt, which is a base layer):
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - in a group
+     - what a fix uses it for
+   * - inverter
+     - INVx2
+     - 2
+     - polarity, a mux select, a weak net's buffer
+   * - NAND2, NOR2
+     - NAND2x1, NOR2x1
+     - 2 each
+     - any function, in two levels
+   * - AND2, OR2
+     - AND2x2, OR2x2
+     - 1 each
+     - an added enable or condition in one cell
+   * - AO21, OA21
+     - AO21x1, OA21x2
+     - 1 each
+     - set and clear of a sticky bit, a gated condition
+   * - AO22
+     - AO22x1
+     - 1
+     - a 2:1 mux with an inverter, a recirculating enable
+   * - XOR2, XNOR2
+     - XOR2x2, XNOR2x2
+     - 1 each
+     - a compare bit, a parity, a polarity fix
+   * - buffer
+     - BUFx4
+     - 1
+     - a long wire back from the group
+   * - scan flop
+     - SDFHx1
+     - 1
+     - a new register: a status bit, a pipeline stage
+   * - tie
+     - TIELOx1
+     - 2
+     - holds the group's inputs; a fix may take a constant from it
+
+No clock gate is kept spare: an enable added to a lane stage or an SRAM gate
+goes into the existing gate's enable through a spare AND2 or AO21, and a new
+gated group would unbalance the tree. No full adder is kept: an arithmetic
+fix in the lanes is not a metal-only fix at this size.
+
+Reach
+~~~~~
+
+A fix cuts a net, takes it to a group and brings the result back, so it
+pays the tapped driver's extra load, the spare gates and twice the distance
+to the group in wire. ``scripts/spare_reach.py`` prices that detour at SS
+from the kit's LVT tables and the platform's mean signal wire (32.3 ohm and
+0.173 fF a micron), with the sign-off's 5% late derate (``make
+spare-reach``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - distance
+     - one spare gate
+     - two spare gates
+   * - 10 um
+     - 43.9 ps
+     - 65.6 ps
+   * - 15 um
+     - 54.3 ps
+     - 75.9 ps
+   * - 20 um
+     - 65.0 ps
+     - 86.6 ps
+   * - 30 um
+     - 87.1 ps
+     - 108.7 ps
+
+The control paths that late fixes touch have more slack than the block's
+worst path (+27.4 ps at SS in 1.4, a lane multiplier, where no fix can add
+a gate): the stall decision +93.6 ps, the distribution +152.4 ps and the SRAM
+gate enables +214.1 ps at SS. A budget of 65 ps, the stall decision's slack
+less 30% for the ECO's own repair and the spread between the flow's timing
+and the sign-off's, buys one spare gate at 20 um, or two gates at about
+7 um. So every logic cell has a spare of each kind within 20 um, centre to
+centre, Manhattan distance. A fix with two gates in series at 20 um (86.6
+ps) fits the stall decision only just and the distribution and gate enables
+with room; a fix on a path with less slack needs the restructuring of an RTL
+change.
+
+Count, area and distribution
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The groups start on a lattice of 18 um over the core, each taken where it
+can stand within half a pitch, and a group is added at the worst-served
+point of the rows until every point of the standard-cell rows (sampled
+every fourth row, every 2 um) is within 18 um of a group's centre; a group
+spans about 2 um about its centre, which leaves the 20 um per kind. That
+gives 86 groups (74 on the lattice, 12 added): 1,462 cells and 158.0 um2,
+2.2% of the 1.4 cells and 1.6% of their area. In the 1.4 standard-cell
+region (9,990 um2 of cells at 53.8%) they add 0.85 points, to about 54.7%
+before repair.
+
+No spare stands on a macro's halo or a soft blockage (the pair FIFO's
+column and the bank channels' bottom 12 um), within 5 um of an SRAM's pin
+edge or of a port's pin (the channels' pin-access rows and the edges'), or
+in the windows where the 1.4 global route left gcell edges over the derated
+capacity, each edge's box grown by 5 um: where M6 leaves the west bank
+channel over ``u_jacc1`` (x 90.2 to 102.5, y 61.7 to 84.8 um) and round
+the four edges of the north band. The logic inside those windows is served
+from outside them. In the bank channels, 12.15 um of rows between the
+halos, the pin-edge strips leave 6.15 um in the middle, where five groups
+a channel stand one above the other, each spread over a few rows.
+
+The groups are made after global placement (``POST_GLOBAL_PLACE_TCL``), so
+that the placement of the logic is that of 1.4 and legalisation moves cells
+only round the spares; each cell takes the free place on the rows nearest
+its group's target, legal as placed, and is fixed there (``FIRM``, FIXED in
+the DEF).
+
+Ties, clock and scan
+~~~~~~~~~~~~~~~~~~~~
+
+Every data input of a spare (the gates' inputs and the flop's D) is held
+low by one of its group's two TIELOx1 cells, at most 16 inputs a tie (15 in
+practice): a TIELOx1 may drive 46.08 fF at SS, and 16 inputs of at most
+1.2 fF with a few microns of wire stay under a third of that. No input is
+held straight by a supply rail, the kit's flow holding constants through
+tie cells too, and no output drives a net, so a fix only cuts an input from its tie net
+and joins wires.
+
+The spare flop takes ``clk`` before the tree is built, so the tree builder
+gives it a leaf like any register, and ``scan_en`` on SE. It has no reset
+(no ASAP7 scan flop has one): a fix that needs one takes a spare AND2 on D
+with the reset pipeline's output. It is on a scan chain: each spare flop
+joins a chain just ahead of the chain's flop nearest to it, as many to each
+chain as keeps the chains within one flop of each other (8 chains of 1,378
+flops). A fix that uses it cuts D from its tie and keeps SI, SE and CLK, so
+the new register is scanned and clocked as built. A spare flop clocked free
+takes a clock edge in every cycle: 86 clock pins and their leaf wiring cost
+an estimated 0.1 mW at TT, a few leaf buffers, and hold repair on its scan
+hop; the cost in power, insertion and skew is measured in the record of the
+spare work. A fix that clocks its register behind a lane's stall gate
+instead copies the gate's enable as a recirculating AO22.
+
+Gates, ties and tie nets are ``dont_touch``, so repair neither resizes,
+buffers nor removes them. The flops are not: a ``dont_touch`` flop stops the
+tree builder, which must connect its clock pin. They are fixed in place, and
+the spare inventory fails if one of them changes its cell.
+
+Every spare is named ``spare_GGG_KIND_k`` (group, kind, index), its tie nets
+``spare_GGG_tie_k_low`` and its flop's scan net ``spare_GGG_flop_0_scan``,
+so that a metal-only ECO's ``[frozen]`` names them in one pattern,
+``spare_*``.
+
+The spare inventory (``make spare-inventory``, ``scripts/spare_inventory.py``)
+reads the routed DEF and gives the count and area by kind, the largest
+distance from any logic cell to the nearest spare of each kind, and checks
+that every group holds the kit with its planned cells, fixed; that every
+data input is on its own group's tie within 16; that every flop's clock is
+on a clock net and SE on ``scan_en``'s; and that no spare output drives a
+net, except a flop's QN on its chain. It fails on an untied input and on an
+output joined to a net of the logic (``make spare-inventory-fault``). It
+writes the spare list (instance, cell, place, tie) that the hand-off views
+carry.
+
 Scan
 ----
 
@@ -1558,3 +1764,10 @@ Changes
        a new implementation
      - a die of the family carries its 128 engines in 4.82 mm2, which
        leaves at most 37,672 um2 to an engine
+   * - 1.5
+     - the 1.4 block with 86 groups of 17 spare cells (1,462 cells, 158 um2)
+       for metal-only ECOs, made by the layout after synthesis, tied, fixed
+       and named ``spare_*``, their flops on the tree and the scan chains
+       (section Spare cells); a new implementation with the 1.4 floorplan
+     - a functional fix found after the base layers are made is cheap only
+       if the gates it needs already stand in the layout
