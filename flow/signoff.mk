@@ -1,7 +1,7 @@
-.PHONY: signoff signoff-base signoff-eco signoff-lp signoff-fast signoff-compact
+.PHONY: signoff signoff-base signoff-eco signoff-lp signoff-fast signoff-compact signoff-spare
 
 # Every release from a clean checkout: the 1.0 layout, the 1.1 ECO on it, the
-# 1.2, 1.3 and 1.4 implementations, their hand-off views, the sign-off command with
+# 1.2, 1.3, 1.4 and 1.5 implementations, their hand-off views, the sign-off command with
 # each configuration and the project's own checks. Every item runs, whatever
 # failed before it. A level
 # is signed off only when the command prints SIGNOFF PASS and every project
@@ -29,6 +29,11 @@ COMPACT_SIGNOFF_OUT ?= $(BUILD)/signoff/nbe_compact
 COMPACT_SIGNOFF_LOGS ?= $(COMPACT_BUILD)/signoff-logs
 COMPACT_SIGNOFF_CHECKS = compact-lef-check $(addprefix compact-,clock-report path-report stall-slack sram-margin \
 	slvt-share check-routed reset-x $(COMPACT_NETLIST_CHECKS)) compact-same-synthesis compact-power-breakdown
+SPARE_SIGNOFF_OUT ?= $(BUILD)/signoff/nbe_spare
+SPARE_SIGNOFF_LOGS ?= $(SPARE_BUILD)/signoff-logs
+SPARE_SIGNOFF_CHECKS = spare-lef-check $(addprefix spare-,clock-report path-report stall-slack sram-margin \
+	slvt-share check-routed reset-x $(SPARE_NETLIST_CHECKS)) spare-same-synthesis spare-inventory \
+	spare-inventory-fault spare-clock-trunk-fault spare-power-breakdown
 
 # items of one level: $(1) title, $(2) configuration, $(3) its output folder,
 # $(4) hand-off target, $(5) project checks, $(6) log folder
@@ -98,12 +103,19 @@ signoff-fast: $(FAST_RESULTS)/6_final.gds $(FAST_CASES)/generated
 signoff-compact: $(COMPACT_RESULTS)/6_final.gds $(FAST_CASES)/generated
 	@$(call SIGNOFF_LEVEL,release 1.4,signoff/nbe_compact.toml,$(COMPACT_SIGNOFF_OUT),compact-handoff-views,$(COMPACT_SIGNOFF_CHECKS),$(COMPACT_SIGNOFF_LOGS))
 
+# Release 1.5 is the 1.4 block with spare cells, in build/spare, whose
+# abstract must equal that of 1.4, so it comes after signoff-compact.
+signoff-spare: $(SPARE_RESULTS)/6_final.gds $(FAST_CASES)/generated
+	@$(call SIGNOFF_LEVEL,release 1.5,signoff/nbe_spare.toml,$(SPARE_SIGNOFF_OUT),spare-handoff-views,$(SPARE_SIGNOFF_CHECKS),$(SPARE_SIGNOFF_LOGS))
+
 signoff: $(RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds $(ECO_CASES)/generated $(LP_RESULTS)/6_final.gds \
-		$(LP_CASES)/generated $(FAST_RESULTS)/6_final.gds $(FAST_CASES)/generated $(COMPACT_RESULTS)/6_final.gds
+		$(LP_CASES)/generated $(FAST_RESULTS)/6_final.gds $(FAST_CASES)/generated $(COMPACT_RESULTS)/6_final.gds \
+		$(SPARE_RESULTS)/6_final.gds
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-base || status=1; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	$(MAKE) --no-print-directory signoff-lp || status=1; \
 	$(MAKE) --no-print-directory signoff-fast || status=1; \
 	$(MAKE) --no-print-directory signoff-compact || status=1; \
+	$(MAKE) --no-print-directory signoff-spare || status=1; \
 	if [ $$status -eq 0 ]; then echo "signoff: signed off"; else echo "signoff: not signed off"; exit 1; fi
