@@ -69,3 +69,17 @@ nbe_lp,setup_slack_ns,0.030383
 nbe_lp,synth_cells,51280
 nbe_lp,timed_endpoints,47404
 nbe_lp,wire_length_um,554922
+nbe_spare,bench_cycles,11920
+nbe_spare,bench_sustained_pct,99.69
+nbe_spare,cell_area_um2,10259.6
+nbe_spare,core_area_um2,35984.1
+nbe_spare,die_area_um2,37665.9
+nbe_spare,excepted_endpoints,0
+nbe_spare,exceptions,2
+nbe_spare,hold_slack_ns,0.008848
+nbe_spare,period_ns,0.833
+nbe_spare,power_mw,73.9516
+nbe_spare,setup_slack_ns,0.004826
+nbe_spare,synth_cells,53648
+nbe_spare,timed_endpoints,47576
+nbe_spare,wire_length_um,545735
