@@ -867,6 +867,42 @@ ps more setup slack than the sign-off view, and the other inputs 17.0 to
 and FF covers it. Over every port, mode ``func`` reads back with 9.6 to
 29.9 ps more slack than the sign-off view.
 
+Release 1.5
+-----------
+
+Release 1.5 is the 1.4 block with spare cells for metal-only ECOs
+(Rennesa-NBE specification, section Spare cells). The netlist of the logic,
+the floorplan, the pins and the grid are those of 1.4. The figures below are
+from run 24 (record "Run 24: release 1.5, spare cells for metal-only
+ECOs"); release 1.5 has not yet been built from a clean checkout.
+
+``make spare-handoff-views`` writes the views of 1.5 by the rules of
+section Hand-off views into ``build/spare/handoff``, with the spare list
+``nbe_spares.csv`` (instance, cell, kind, group, place, orientation, tie
+and tied inputs), generated from the routed DEF by
+``scripts/spare_inventory.py``. ``make spare-lef-check`` holds the 1.5
+abstract to the 1.4 abstract: the same outline, 665 pins, places, layers
+and shapes, and obstructions.
+
+The spares are 86 groups of 17 cells, 1,462 cells and 158.0 um2, spread
+over the standard-cell rows so that every logic cell has a spare of each
+kind within about 20 um. Each data input is held low by a TIELOx1 of its
+group, no spare output drives a net, and every spare is fixed. A metal-only
+fix cuts a spare input off its tie net, joins it to the nets of the logic,
+and takes the spare's output to the loads; the base layers do not change.
+A spare flop keeps its clock, scan enable and scan input, so a register
+made from it is clocked by the tree and stays on its chain (the chain
+order in ``scan_chains.txt`` of the layout names it). Every spare is named
+``spare_*``, so a frozen check of the fix names them in one pattern.
+
+What a top sees change: nothing at the pins. Power on the water-box
+workload is 73.95 mW (73.47 mW in 1.4), of which 0.13 mW in the spare flops'
+clock pins and 0.41 mW more in the clock tree; leakage is 1.33 mW at TT.
+Static drop is 0.33% on VDD and 0.30% on VSS with the feed points of 1.4.
+The mean clock arrival at the registers is 235.7, 180.2 and 150.0 ps at SS,
+TT and FF (1.4: 222.1, 169.6 and 140.7 ps), which the port budgets count
+from.
+
 Hierarchy
 ---------
 

@@ -279,9 +279,39 @@ SRAMs' typical-only views are estimates.
      - 0
      - 9,635, 9,695, 9,826, 9,925, 9,990
      - "Runs 20 to 23: release 1.4, 85% of the 1.0 die area"
+   * - 24a
+     - work tree
+     - global route, build/spare: spares fixed before the chains' placement
+     - +9.5 (placed)
+     - 0
+     - +22.1 (ideal)
+     - 37
+     - not routed
+     - 9,559 (placed)
+     - "Run 24: release 1.5, spare cells for metal-only ECOs"
+   * - 24
+     - 30a8b71
+     - spares after global placement, whole flow, sign-off in the work tree, recorded
+     - +4.8 (+11.8 placed)
+     - 0
+     - +8.8 (FF)
+     - 25
+     - 0
+     - 10,260
+     - "Run 24: release 1.5, spare cells for metal-only ECOs"
+   * - 24c
+     - work tree
+     - global route: 24 with the east channel's mouth kept clear of spares to y 100.5 um
+     - not read
+     - not read
+     - not read
+     - 26
+     - not routed
+     - not read
+     - "Run 24: release 1.5, spare cells for metal-only ECOs"
 
 Runs 03 to 05 are estimated after the tree, with propagated clocks at SS and
-FF together. Runs 06 to 19, 22 and 23 are sign-off's readings with extracted
+FF together. Runs 06 to 19, 22, 23 and 24 are sign-off's readings with extracted
 parasitics; the placed figures of runs 18, 20, 21 and 22 use ideal clocks
 and estimated wires. From run 20 the overflow counts gcell edges over the
 global router's derated capacity; in runs 20 to 23 every such edge still
@@ -311,3 +341,6 @@ middle of the north edge, and the south row with the tables facing
 outwards and the two bank channels.
 
 ``nbe_compact_routed.png`` shows run 22's 1.4 block, routed and filled.
+
+``nbe_spare_routed.png`` shows run 24's 1.5 block, routed and filled, with
+each of its 86 spare groups framed in red.

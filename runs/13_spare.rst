@@ -1,0 +1,235 @@
+Run 24: release 1.5, spare cells for metal-only ECOs
+====================================================
+
+Release 1.5 is the 1.4 block with 86 groups of spare cells made by the
+layout after synthesis (Rennesa-NBE specification, section Spare cells).
+The synthesis is the 1.4 synthesis byte for byte (``make
+spare-same-synthesis``, sha256 6a12cf5a...), and the floorplan, grid,
+constraints and clock trunk are those of 1.4. Figures that rest on the
+SRAMs' typical-only views (every slack that touches an SRAM, power and IR)
+are estimates.
+
+The plan
+--------
+
+``make spare-reach`` prices a fix's detour at SS from the kit's tables: one
+spare gate at 20 um costs 65.0 ps and two gates 86.6 ps. The plan keeps a
+spare of each kind within 20 um of every logic cell, with groups on an
+18 um lattice and groups added at the worst-served row points.
+
+.. code-block:: text
+
+   Spare: keep-out boxes halo 9, soft 5, keepout 5, sram_pins 9, port_pins 663
+   Spare: 86 groups (74 on the lattice of 18.0 um, 12 added), 1462 cells, 157.99 um2;
+     every one of 8675 row points within 17.68 um of a group
+   Spare: 86 flops joined the chains, each beside a chain flop at most 25.70 um away
+
+Placement and global route
+--------------------------
+
+Each candidate was judged at detailed placement (setup at SS with scan
+flops, clock gates, OCV and uncertainty in, ideal clocks) and at global
+route, counting gcell edges over the router's derated capacity. Every such
+edge still had free tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - spares made
+     - placed setup SS
+     - overflow
+     - where
+   * - 1.4 (run 22)
+     - none
+     - +5.5
+     - 15
+     - 11 where M6 leaves the west channel over ``u_jacc1``, 4 in the band
+   * - 24a
+     - after the floorplan, fixed before the placement that orders the
+       chains (``POST_GLOBAL_PLACE_SKIP_IO_TCL``)
+     - +9.5
+     - 37
+     - 21 along ``u_jacc2``'s pin edge (x 132.8, y 15 to 86), 11 at
+       ``u_jacc1``'s (x 95 to 97.5), 5 in the band
+   * - 24
+     - after global placement, flops spliced into the chains
+       (``POST_GLOBAL_PLACE_TCL``)
+     - +11.8
+     - 25
+     - 17 at ``u_jacc1``'s pin edge (x 95 to 97.5, y 54 to 83), 8 in the
+       band (5 at the east channel's mouth, x 128 to 140, y 89 to 96, 1 at
+       the west channel's mouth, 2 round the pair FIFO)
+   * - 24c
+     - as 24, the keep-out window at the east channel's mouth grown from
+       y 96.2 to 100.5 um
+     - not read
+     - 26
+     - 14 at ``u_jacc1``'s pin edge, 7 at the east channel's mouth, 1 at
+       the west channel's mouth, 1 at the pair FIFO, 1 at the east
+       channel's bottom, 1 in the band
+
+Cause and fix
+-------------
+
+In run 24a the spares stood fixed from the first placement, so the whole
+placement of the logic changed. Its channel densities were those of 1.4
+(the east channel 50.7% against 50.3%), but the nets between the two bank
+channels, which cross the inner banks on M6 since the banks block M2 to M4,
+now left the east channel over ``u_jacc2`` as well: the 21 new edges carry
+2-pin nets from x 92 to x 136 (``u_scatter._03604_`` and its kin) and long
+nets from ``u_coord0``. The plan's own advice for spares is to make them
+after global placement, so run 24 makes them there: the global placement is
+then that of 1.4, and legalisation only moves cells away from the spares.
+The edges along ``u_jacc2`` disappeared and the count fell from 37 to 25,
+in the windows where 1.4 had its 15.
+
+The 25 edges of run 24 are each one track over the derated capacity of 6
+(8 tracks of M6 less the 0.25 adjustment) at a bank's pin edge or at a
+channel's mouth, and the detailed route of run 24 ended with no violation,
+as those of 1.4 did with 15 and 25 such edges. The remaining cause is the
+channel-to-channel traffic over the banks, which spares do not create and
+which the fixed 1.4 floorplan (no new soft blockage) leaves in place. One
+group (``spare_065``, centre 128.4, 96.8 um) stands just outside the 1.4
+window at the east channel's mouth, next to two of the new band edges. Run
+24c grew that window to y 100.5 um, which moved the group away: it gave 26
+edges in the same windows (14 at ``u_jacc1``'s pin edge, 7 at the east
+channel's mouth), so the
+group was not their cause, and the change was dropped.
+
+Before and after
+----------------
+
+Run 24 is the work tree on the 1.5 flow (commit 026f810 with the changes of
+30a8b71), signed off with ``--record``: ``SIGNOFF PASS nbe_spare: 30 passed;
+not applicable: antenna, rebuilt, levels, record``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - 1.4 (run 22)
+     - 1.5 (run 24)
+   * - cells, cell area (taps, fill, decap aside)
+     - 66,768, 9,990 um2
+     - 69,482, 10,260 um2
+   * - spares (gates, flops, ties), area
+     - none
+     - 1,462 (1,204, 86, 172), 158.0 um2
+   * - hold buffers (cells, um2)
+     - 5,379, 454.8
+     - 6,905, 576.2
+   * - standard-cell region density
+     - 53.8%
+     - 55.3%
+   * - wire length
+     - 538,508 um
+     - 545,735 um
+   * - overflow at global route
+     - 15
+     - 25
+   * - setup SS, TT, FF
+     - +27.4, +147.9, +198.1 ps
+     - +4.8, +153.4, +204.1 ps
+   * - hold SS, TT, FF
+     - +26.8, +15.9, +8.7 ps
+     - +26.6, +16.3, +8.8 ps
+   * - shift setup SS
+     - +5.72 ns
+     - +5.73 ns
+   * - insertion SS, TT, FF (late derate)
+     - 223.2-252.9, 170.7-191.1, 141.9-158.7 ps
+     - 230.6-278.6, 177.4-211.8, 148.2-175.2 ps
+   * - skew SS, TT, FF
+     - 62.4, 44.5, 36.5 ps
+     - 78.0, 56.7, 46.3 ps
+   * - stall decision setup SS, TT, FF
+     - +93.6, +310.2, +430.3 ps
+     - +67.5, +293.7, +415.3 ps
+   * - stall decision hold SS, TT, FF
+     - +176.3, +117.4, +81.1 ps
+     - +177.3, +121.5, +86.1 ps
+   * - SRAM gate enables setup SS
+     - +214.1 ps
+     - +247.6 ps
+   * - SRAM margin SS setup, FF hold
+     - x1.665, x0.743
+     - x1.638, x0.761
+   * - static drop VDD, VSS
+     - 0.41%, 0.32%
+     - 0.33%, 0.30%
+   * - power, of which leakage
+     - 73.47 mW, 1.36 mW
+     - 73.95 mW, 1.33 mW
+   * - clock buffers, other registers
+     - 5.24, 2.43 mW
+     - 5.65, 2.56 mW
+   * - SLVT share
+     - 23.5%
+     - 17.9%
+
+The spares draw 0.131 mW on the workload at TT: 0.129 mW in the 86 flops'
+clock pins and 1.5 uW of leakage in the gates. The tree, with 86 more
+sinks spread over the whole region, takes 0.41 mW more, so the block draws
+0.48 mW more. The earliest clock arrival at every corner is now a spare
+flop (``spare_005_flop_0`` at SS), which widens the skew to 78.0 ps at SS,
+2 ps inside the 80 ps limit.
+
+The spare inventory
+-------------------
+
+.. code-block:: text
+
+   86 groups, 1462 spares, 68020 logic cells
+   kind   master                   count  area um2 farthest um
+   and2   AND2x2_ASAP7_75t_L          86      7.52       18.44
+   ao21   AO21x1_ASAP7_75t_L          86      7.52       18.66
+   ao22   AO22x1_ASAP7_75t_L          86     11.28       18.79
+   buf    BUFx4_ASAP7_75t_L           86      8.78       18.79
+   flop   SDFHx1_ASAP7_75t_L          86     31.35       18.68
+   inv    INVx2_ASAP7_75t_L          172     10.03       18.22
+   nand2  NAND2x1_ASAP7_75t_L        172     15.05       18.39
+   nor2   NOR2x1_ASAP7_75t_L         172     15.05       17.95
+   oa21   OA21x2_ASAP7_75t_L          86      8.78       18.52
+   or2    OR2x2_ASAP7_75t_L           86      7.52       18.44
+   xnor2  XNOR2x2_ASAP7_75t_L         86     13.79       18.63
+   xor2   XOR2x2_ASAP7_75t_L          86     13.79       19.22
+   tie    TIELOx1_ASAP7_75t_L        172      7.52
+   ties: 172, largest fanout 16 (limit 16); spare flops 86
+   PASS spare: kit, ties, clock, outputs and reach
+
+``make spare-inventory-fault`` takes one gate input off its tie and joins a
+NAND output to a net of the logic; each fails the inventory. ``make
+spare-clock-trunk-fault`` removes the rows across the middle of the core
+below the band from the placed block, and the 1.4 trunk script stops with
+``Clock: trunk buffer clk_trunk_buffer_1 at 114.696 88.29 um is off the
+rows``.
+
+Project checks on run 24: insertion and skew pass at every corner with the
+spare flops' clock pins among the 11,034 sinks; the stall halves pass at
+SS, TT and FF; the SRAM margin passes; scan shifts on 8 of 8 chains of
+1,378 flops; the routed netlist is equivalent to the RTL (scan_en held at
+0, registers free); the routed floorplan check, reset check and the
+abstract check against 1.4 (``make spare-lef-check``: 665 pins, outline
+and obstructions equal) pass.
+
+``nbe_spare_routed.png`` shows run 24's routed block with each spare group
+framed in red.
+
+What failed or went unchecked
+-----------------------------
+
+- Setup at SS fell from +27.4 to +4.8 ps (``u_scatter.add_old[160]`` to
+  ``u_scatter.write_sum[199]``). It passes, but the scatter's read-add-write
+  lost most of its margin, and the stall decision lost 26 ps, from +93.6 to
+  +67.5 ps at SS. The reach budget of 65 ps was set from 1.4's +93.6 ps: on
+  run 24 a one-gate fix at 20 um still fits the decision path, a two-gate
+  fix at 20 um (86.6 ps) does not.
+- The global route started the detailed route with 25 edges over the
+  derated capacity, each explained above; the detailed route ended with no
+  violation. The rule of none was not met.
+- Hold buffers grew by 1,526 cells (121 um2) with the wider skew. No cause
+  beyond the earlier spare flop arrivals was read.
+- Release 1.5 has not been built by ``make signoff`` from a clean checkout,
+  so it is not released, and ``signoff run signoff/nbe_spare.toml
+  --release`` was not run.
