@@ -1532,3 +1532,367 @@ The first layouts then gave the figures that the table asks for (runs 20 to
      - no overflow in the slots, table writes positive at SS
      - no gcell edge over capacity in either slot; register to SRAM input
        meets setup at SS by +97.3 ps, at ``u_table0``'s write data
+
+Release 1.5 spare cells
+-----------------------
+
+The plan of release 1.5 (commit 3cc9e2d, the Rennesa-NBE specification's
+section Spare cells) was read against the sections Scatter, stall and drain,
+SRAM clock gating, Speed grade of release 1.3 and Area of release 1.4,
+separately from its writing, and held against the routed 1.5 block (run 24)
+and the record "Run 24: release 1.5, spare cells for metal-only ECOs".
+Three late fixes were worked through the plan on run 24. The first adds a
+term to the scatter's bank-conflict check, the second a sticky status bit in
+a free bit of the drain's last word, and the third an enable in front of a
+clock gate. For each fix the
+cells of the logic were found by name in the final DEF, and the nearest
+spare of each kind that it needs was taken from the spare list by Manhattan
+distance between centres. The fix was then made in the timer's memory on
+the routed database with its parasitics, under the constraints of 1.3, for
+setup at SS and hold at FF. The timer estimates the nets that a fix changes
+from their placement, and the database was not written. Each detour was
+also priced by the reach derivation (``make spare-reach``) at the same
+distance.
+
+The stall, path, clock and SRAM margin reports of run 24, its global-route
+log and congestion report, the spare inventory and spare list, the scan
+shift run, the tree builder's logs, the sign-off's report with its power
+and IR tables, and the placements of runs 22 and 24 were read. Clock
+arrivals at all 11,034 sinks were read from the timer at SS, TT and FF. The
+RTL of the scatter, the lane and the SRAM wrappers and the synthesis
+netlist were read where a case needed them. No layout stage, bench or
+sign-off run was made.
+
+The plan holds for the three fixes. Each can be made in metal only on run
+24, and each kept setup at SS and hold at FF positive in the trials. The
+faults are in the plan's budgets, which rest on the 1.4 figures and on the
+stall report's classes. Run 24's stall decision has 26.1 ps less slack than
+1.4's, and the SRAM gate enables have less slack than the plan gives them.
+The specification has not been changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 28 22 18
+
+   * - id
+     - hazard and case
+     - seen
+     - verdict and fix
+     - run or check
+   * - N1
+     - Fix 1, one more term in the bank-conflict check. A single-bit
+       condition is ORed into the stall decision after the bank-address
+       check, so that one spare gate stands in series with the decision.
+     - The decision ends in one OA21 (``remap11444`` at 96.85, 118.94 um),
+       which drives the D pins of ``u_scatter.stall_core``,
+       ``stall_lane[0]`` and ``stall_lane[1]`` over 12.8 fF. Its cone holds
+       373 cells between x 86.5 and 101.0 um and y 102.5 and 124.9 um, fed
+       by 132 registers. Group 052 has its OA21 1.13 um from that gate, its
+       OR2 1.38 um, NAND2 1.49 um, AO21 1.76 um and AND2 6.72 um away. The
+       OR2 placed behind the OA21 takes the decision at SS from +67.5 to
+       +38.1 ps at ``stall_lane[1]`` and from +93.4 to +64.4 ps at
+       ``stall_core``, 29.4 ps for a detour that the derivation prices at
+       26.7 ps. The OR2 of group 084, 11.15 um away, leaves +35.1 ps. Hold
+       at FF rises from +86.1 to +100.0 ps.
+     - Confirmed. The fix cuts the OA21's output net and takes the OR2's
+       inputs off their tie, in metal only, and it keeps more than the 30%
+       of the slack that the plan holds back.
+     - final DEF, spare list and stall reports of run 24, fix made in the
+       timer at SS and FF. The new term's own path was not timed
+   * - N2
+     - Fix 1, one more bit in a bank's address compare. The compare of
+       ``capture_addr`` with the next tag's ``j`` gains a bit, an XNOR2
+       beside the other bits and an AND2 in series with the compare.
+     - On the worst path the compare leaves through an OR4
+       (``u_scatter._08596_`` at 92.26, 116.51 um). Group 052's AND2 is 8.9
+       um from it and its XNOR2 8.6 um. With the AND2 in series and the
+       XNOR2 fed from registers off the path, the decision ends at +32.6 ps
+       at SS (34.9 ps, priced at 41.7 ps). When the XNOR2 takes its bit
+       from the select output that the path itself uses
+       (``u_scatter._03252_``, six loads), the added wire slows that net's
+       inverter by 17.2 ps and the path ends at +7.9 ps (59.6 ps, priced at
+       62.7 ps for two gates). Group 051's gates, 11.0 and 11.8 um away,
+       give +5.1 ps. Hold at FF stays +86.1 ps, and the new bit's path holds
+       by +124.7 ps. Four banks need four compare cells and four AND-type
+       gates, which groups 052 and 084 hold. A new 8-bit address compare
+       needs 32 compare cells, and the three groups within 15 um of the
+       decision logic hold six.
+     - Weakness. The bit can be added in metal only, but at +7.9 ps the fix
+       keeps less than the plan's 30% (20 ps), and the result depends on
+       which net the new bit taps. A new address compare is not a
+       metal-only fix.
+     - as N1. The other three banks were not timed
+   * - N3
+     - The reach budget. The plan takes 65 ps, 1.4's stall decision slack of
+       +93.6 ps less 30%, and from it one gate at 20 um or two gates at
+       about 7 um.
+     - Run 24's decision meets SS by +67.5 ps (TT +293.7, FF +415.3 ps),
+       26.1 ps less than 1.4. The same rule leaves 47.3 ps, which the
+       derivation prices as one gate at 11.5 um and two gates at 0.5 um.
+       Two gates at 20 um (86.6 ps) exceed the decision's slack by 19.1 ps.
+       The distribution's worst path is now +99.7 ps (``u_jacc1``'s
+       address), so two gates at 20 um leave it 13.1 ps. At 65 ps the
+       derivation gives two gates 9.5 um.
+     - Fault. The budget rests on 1.4, and the 20 um reach does not hold
+       for the decision on run 24. Proposed text: "On run 24 the stall
+       decision meets SS by +67.5 ps. With 30% kept for the ECO's repair and
+       the spread between timers, 47 ps remain, which buy one spare gate at
+       11 um and no second gate in series. Groups 052, 084 and 051 serve the
+       decision logic. A fix that needs two gates in series on the decision
+       path needs the restructuring of an RTL change." Figure fault, minor.
+       "two gates at about 7 um" should read "two gates at 9.5 um".
+     - stall reports of run 24 at SS, TT and FF, the derivation's model at
+       47.3 and 65 ps
+   * - N4
+     - The plan's premise that the control paths which late fixes touch
+       have more slack than the block's worst path, "+27.4 ps at SS in 1.4,
+       a lane multiplier".
+     - The worst 1.4 path at sign-off is the i-cluster broadcast from the
+       sequencer's step register into lane 0's stage 1, not a multiplier. On
+       run 24 the worst path is the scatter's read-add-write add,
+       ``u_scatter.add_old[160]`` to ``write_sum[199]``, +4.8 ps at SS at
+       sign-off and +0.0 ps in the flow's path report. The read-add-write
+       valid bits, addresses and write data are control that a fix may
+       touch.
+     - Fault. Proposed text: "The block's worst path on run 24 is the
+       scatter's read-add-write add, +4.8 ps at SS, and a fix inside that
+       pipeline needs an RTL change. The stall decision has +67.5 ps, the
+       distribution +99.7 ps and the worst path into an SRAM gate's enable
+       +95.6 ps."
+     - sign-off report and SS path report of run 24, record "Runs 20 to 23:
+       release 1.4, 85% of the 1.0 die area"
+   * - N5
+     - The reach model. The derivation prices every spare as a NAND2x1 at a
+       20 ps input slew, with twice the distance in wire and the tapped
+       driver's extra load.
+     - Against the timer on run 24 it gave 26.7 against 29.4 ps (OR2x2 at
+       1.4 um, N1), 41.7 against 34.9 ps (AND2x2 at 8.9 um, N2), 62.7
+       against 59.6 ps (two gates, N2), 46.1 against 35.0 ps (AND2x2 at 11.0
+       um, N8), 43.3 against 37.5 ps (AO21x1 at 9.7 um, N8), 53.8 against
+       37.6 ps (AND2x2 at 14.8 um, N8) and 34.0 against 32.4 ps (AND2x2 at
+       5.1 um, N9). The model does not see the delay that a tap adds to the
+       tapped net's own path when that net lies on the path (17.2 ps in N2).
+     - Confirmed as a planning figure, within 16 ps above and 3 ps below the
+       timer. A fix is still timed on its own before it is made.
+     - the derivation's model at the trial distances, trials N1, N2, N8 and
+       N9
+   * - N6
+     - Fix 2, a sticky status bit in ``force_data[125]`` of word 1,023, with
+       the timing of bit 126 (section Saturation report). It needs a flag
+       set by its condition and cleared at the read of word 1,023, its copy
+       at that read, and an output bit loaded with the head.
+     - Bit 126's flops stand at (139.40, 68.45) um (``saturation_seen``),
+       (139.02, 49.00) um (``saturation_report``) and (144.53, 32.53) um
+       (``head_saturated``, on the output register's gated clock, whose
+       enable ``u_scatter._02513_`` is ``force_ready`` or not
+       ``force_valid``). Pin ``force_data[125]`` at (147.13, 0.04) um is
+       held by a tie cell of the logic. A group holds one flop, so the bit
+       takes the flops of groups 024, 017 and 010, 3.40, 2.97 and 9.07 um
+       from their bit 126 counterparts and 18.6 and 18.7 um from each other.
+       Group 024 gives two NAND2 and the AO21 (set, clear and reset), group
+       017 the AND2, two NAND2 and the AO22 (capture and reset), and group
+       010 the AND2, two INV, the AO22 (the recirculating load that a flop
+       on the free clock needs) and the BUFx4, 38.5 um from the pin. Bit
+       126's flop is 35.3 um from its pin. Reset is a NAND2 with the
+       scatter's reset net from ``u_reset.rst[4]``. At SS the three D pins
+       meet setup by +164.2, +152.6 and +145.7 ps and the port by +318.0 ps
+       (bit 126 +248.0 ps). The tap on the load enable costs the
+       ``force_ready`` input path 2.8 ps (``queue_count[1]`` from +56.8 to
+       +54.0 ps), and the tap on the head's last bit costs
+       ``head_saturated`` 22.9 ps. At FF they hold by +45.9, +53.1 and +31.6
+       ps and the port by +36.7 ps.
+     - Confirmed. The three D pins are cut from their ties and the port from
+       its tie cell, with SI, SE and CLK kept, in metal only. Taking bit 125
+       as the AND of the copy with the head's bit 120 would save one flop
+       but make bit 125 a gate output, unlike bit 126.
+     - final DEF and spare list of run 24, fix made in the timer at SS and
+       FF. The 1.1 set term stood in for the new condition, and the logic
+       was not simulated
+   * - N7
+     - The mix. The plan sizes a group from the 1.1 bit, five flops and
+       about 15 gates, and gives a group one flop and one AO22.
+     - The 1.1 bit needs five flops and three AO22 (the copy, the output
+       load and the recirculating load), so it draws on at least three
+       groups in the scatter and one group a lane. N6 worked because groups
+       010, 017 and 024 stand in one column of the east bank channel beside
+       the 1.1 flops. The nearest spare flops to the output register lie
+       9.2, 17.5 and 19.7 um away. The 1.4 synthesis holds 10,938 flops,
+       10,755 AO and OA cells (12,284 with AOI and OAI), 4,036 AND and OR
+       cells, 11,145 inverters, 6,796 XOR and XNOR cells, 5,006 full adders
+       and 2,171 NAND and NOR cells.
+     - Weakness. The kit suits one small fix a group, and the plan's
+       example does not follow from it. Proposed text: "A group holds the
+       gates of one small fix and one flop, so a fix that adds n registers
+       takes n groups." Figure fault, minor. "10,935 flops", "9,300 AND-OR
+       and OR-AND cells" and "3,700 AND and OR cells" should read 10,938,
+       about 10,800 and about 4,000.
+     - synthesis netlist counted by cell name, spare list of run 24
+   * - N8
+     - Fix 3, an enable added in front of an SRAM gate's enable through a
+       spare AND2 or AO21, on the tightest gate, ``u_jacc1``'s at (93.12,
+       86.00) um.
+     - The worst path into that enable starts at the reducer's flush state
+       and meets SS by +95.6 ps. The stall report's class of SRAM gate
+       enables (+247.6 ps) times the paths from the stall registers only.
+       The enable net also feeds the macro's ``ce_in``, so the AND2 drives
+       the gate's enable alone. The nearest AND2 is group 033's, 11.04 um
+       away (its AO21 9.69 um), since the window over ``u_jacc1`` keeps
+       spares out. The enable's setup at SS falls to +60.6 ps with the AND2
+       and to +58.1 ps with the AO21x1. Hold at FF through the existing
+       enable rises from +142.0 to +157.5 ps, and through the new input,
+       fed from a scatter register, it is +78.4 ps. ``u_jacc3``'s gate
+       (group 035's AND2, 11.42 um) goes from +114.0 to +73.3 ps and
+       ``u_coord0``'s (group 066's AND2, 14.77 um) from +141.5 to +103.9 ps.
+       In 1.4 the bank gates' enables met SS by +112.0 to +137.8 ps in the
+       flow's report, against the plan's +214.1 ps.
+     - Confirmed for the fix, in metal only. Fault in the budget. Proposed
+       text: "The SRAM gate enables are budgeted from the worst path into
+       each enable from any start, +95.6 ps at ``u_jacc1``'s gate on run
+       24."
+     - path and stall reports of runs 22 and 24, fix made in the timer at
+       SS and FF
+   * - N9
+     - Fix 3 on a lane stage. The plan puts an enable added to a lane stage
+       into the existing gate's enable.
+     - A lane has one gate (``g_lane[k].u_lane.u_clock_gate``) for all its
+       held stages, and both lanes, the sequencer, the cluster buffer, the
+       reducer and the scatter hold together on the stall copies. An AND2
+       in front of lane 0's gate (group 030, 5.1 um) takes its enable at SS
+       from +305.3 to +272.9 ps and hold at FF from +202.6 to +216.4 ps, but
+       it holds lane 0 alone. Holding all six gates takes six AND-type gates
+       from groups 030, 037, 043, 044 and 084, 2.2 to 13.1 um from the
+       gates, two of them from group 044.
+     - Weakness. The plan names a per-stage gate that the block does not
+       have. Proposed text: "A lane's stages share one gate. A condition
+       that must hold the front end goes into the stall decision, and an
+       enable on one lane's gate alone breaks the rule that the held units
+       hold together."
+     - RTL of the lane and the scatter, final DEF of run 24, fix made in the
+       timer
+   * - N10
+     - The spare flop's clock and scan. It takes ``clk`` before the tree and
+       ``scan_en`` on SE, and it joins a chain ahead of a chain flop near
+       it.
+     - Each spare flop has a leaf of the tree, and the inventory passes on
+       clock and SE. The chains hold 1,378 flops each and none inverts, and
+       the scan shift run of run 24 passes 8 of 8. Hops reach 25.70 um, and
+       the spare flops' scan inputs hold at FF by +13.5 ps. A register that
+       stands behind a gate needs a recirculating AO22 and an INV on the
+       free clock (N6 used group 010's). The flop has QN only, and N6 took
+       the bit's true value from QN by storing its complement.
+     - Confirmed. Wording fault, minor. Section Scan is silent on 1.5.
+       Proposed text: "Release 1.5 splices the 86 spare flops into the
+       chains of 1.4, so that each of the eight chains holds 1,378 flops and
+       none inverts."
+     - spare inventory, chain file, scan shift run and FF path report of
+       run 24
+   * - N11
+     - Insertion and skew with the 86 spare flops as sinks. The record reads
+       the wider skew as the spare flops' earlier arrival.
+     - Skew is 78.0 ps at SS against the 80 ps limit (1.4 62.4 ps), 56.7 ps
+       at TT and 46.3 ps at FF. Among the 10,948 other sinks of the same
+       tree it is 76.4, 56.6 and 46.3 ps. The earliest spare arrival at SS
+       is 200.6 ps against 202.2 ps for the others, and at FF the earliest
+       sink is a lane flop (``g_lane[0].u_lane.cutoff_copy[25]``). The
+       latest arrival at SS rose from 252.9 to 278.6 ps, at
+       ``u_inbound.head_data[330]``. The tree holds 847 buffers against 796
+       in 1.4.
+     - Weakness. The block keeps 2.0 ps of the skew limit at SS, and the
+       spare flops account for 1.6 ps of the 15.6 ps rise. The record's
+       statement that a spare flop is the earliest arrival at every corner
+       does not hold at FF. The cause of the later latest arrival should be
+       found before release.
+     - clock reports of run 24, arrivals of all sinks read from the timer
+       at three corners, tree builder's logs of runs 22 and 24
+   * - N12
+     - Power of the spares. The plan estimates 0.1 mW at TT for 86 clock
+       pins and their leaf wiring.
+     - The sign-off gives 73.95 mW for run 24 on the workload at TT,
+       against 73.47 mW for 1.4 and the goal of 79 mW. Its instance table gives the
+       spares 0.131 mW, of which 0.129 mW in the flops' clock pins and 1.7
+       uW of leakage, before the tree's 51 further buffers.
+     - Weakness. The flops' clock pins alone exceed the estimate, and the
+       block draws 0.48 mW more. The plan should give the measured figure,
+       with the tree's share once its growth is understood (N11).
+     - sign-off report and power instance table of run 24
+   * - N13
+     - Static drop with the spare groups in the rows.
+     - The sign-off gives 0.33% on VDD (2.30 mV at a leaf clock buffer at
+       189.5, 19.7 um) and 0.30% on VSS (2.08 mV at the trunk's second
+       buffer), against 0.41% and 0.32% for 1.4 and 1% allowed. The spares
+       draw 0.2% of the block's power.
+     - Confirmed.
+     - sign-off report and IR logs of run 24
+   * - N14
+     - Congestion where the groups land. No spare may stand in the windows
+       of the 1.4 overflow grown by 5 um.
+     - No spare overlaps a window. The global route of run 24 ends with 25
+       edges over the derated capacity (M6 18, M4 4, M2 3), each by one
+       track, against 15 in 1.4. Of these 19 lie in the windows (15 over
+       ``u_jacc1``, 4 at the east channel's mouth) and 6 outside them, two
+       at ``u_jacc1``'s pin edge below its window and one each at (139.7,
+       95.8), (87.8, 96.3), (120.8, 112.3) and (110.0, 134.0) um, the last
+       at the FIFO's west edge. Only group 053 stands within 5 um of an edge
+       (4.0 um), and no edge carries a spare's net. The detailed route ends
+       with no violation. The fix of N8 runs from group 033 at (101.2, 88.7)
+       um to ``u_jacc1``'s gate about 3 um above the overflowing M6 edges at
+       y 82.7 to 83.2 um. The record names group ``spare_065`` at (128.4,
+       96.8) um beside the east mouth, but in run 24 that group stands at
+       (188.6, 137.1) um, and the nearest group to that point is 045, 13.1
+       um away.
+     - Weakness. The groups do not sit on the overflowing edges, but fixes
+       at ``u_jacc1``'s pin edge route through the most crowded part of the
+       block. Fault in the record, minor. The group that run 24c moved
+       should be named as run 24's spare list names it.
+     - global-route log, congestion report and spare list of run 24, the
+       record's section Cause and fix
+   * - N15
+     - Tie fanout. The plan holds at most 16 inputs a tie, "15 in
+       practice", and says that a TIELOx1 may drive 46.08 fF at SS.
+     - In all 86 groups the first tie holds 16 inputs and the second 14, 30
+       tied inputs a group. The kit's Liberty gives TIELOx1 no load limit at
+       any corner, and 46.08 fF is the limit of other x1 cells. The tie nets
+       carry 0.34 to 1.35 fF in the parasitics of run 24.
+     - Fault, minor, in the figures. The fanout does no harm. Proposed text:
+       "Each group's first tie holds 16 inputs and its second 14. The kit
+       gives the tie cell no load limit, and each tie net carries less than
+       1.4 fF of wire."
+     - final DEF and parasitics of run 24, the kit's Liberty at SS, TT and
+       FF
+   * - N16
+     - The first step of a fix on a spare. Gates, ties and tie nets are
+       ``dont_touch``.
+     - The layout database refuses to disconnect a pin of a ``dont_touch``
+       cell or a pin from a ``dont_touch`` net, so every trial fix had to
+       clear the attribute on the spares and tie nets that it used.
+     - Weakness. The plan does not say how a fix lifts the attribute.
+       Proposed text: "A fix clears ``dont_touch`` on the spares and tie
+       nets that it uses and keeps it on every other spare."
+     - trials N1, N2, N6, N8 and N9 in the timer
+   * - N17
+     - The plan's claims on synthesis, placement, count and distribution.
+     - The 1.5 synthesis equals the 1.4 one byte for byte. The global
+       placements of runs 22 and 24 put the 60,765 cells that both hold at
+       the same points, and after detailed placement 54,988 of 59,232 such
+       cells had moved, by 0.38 um at the median. The inventory of run 24
+       passes with 86 groups, 1,462 cells and 157.99 um2, and no logic cell
+       lies farther than 17.95 to 19.22 um from a spare of each kind.
+       Groups keep their cells within 1.35 um of their centre, apart from
+       groups 052 and 079 at 3.8 and 3.6 um. Each bank channel holds six
+       groups, five one above the other and a sixth (076, 077) beside the
+       lowest.
+     - Confirmed. Wording, minor. "five groups a channel stand one above the
+       other" should read "six groups a channel stand in its middle, five
+       one above the other and a sixth beside the lowest".
+     - synthesis netlists compared, placement DEFs of runs 22 and 24, spare
+       inventory and spare list of run 24
+
+The following were not done. No fix was placed or routed, so each detour is
+the timer's estimate from the placement, and no route was tried past the
+crowded M6 edges. The trial netlists were not simulated or compared with an
+RTL change, and the set condition of N6 and the new inputs of N1, N8 and N9
+stand in for timing only. The other three banks of N2, the TT corner and
+mode ``shift`` were not timed for any fix. The causes of the later clock
+arrival (N11) and of the 1,526 further hold buffers that the record gives
+were not traced. The sign-off's report of run 24 was read as it stands in
+the build, and release 1.5 has no release run yet.

@@ -1248,10 +1248,10 @@ The mix
 ~~~~~~~
 
 A late fix in this design is control logic: a wrong compare, a missing
-enable, a status bit. The 1.4 synthesis holds 53,648 cells, of which 10,935
-flops, 408 clock gates, about 11,200 inverters, 9,300 AND-OR and OR-AND
+enable, a status bit. The 1.4 synthesis holds 53,648 cells, of which 10,938
+flops, 408 clock gates, about 11,100 inverters, 10,800 AND-OR and OR-AND
 cells (AO21, AO22, AO32, OA21 and their kin), 6,800 XOR and XNOR cells,
-5,000 full adders, 3,700 AND and OR cells and 2,200 NAND and NOR cells. The
+5,000 full adders, 4,000 AND and OR cells and 2,200 NAND and NOR cells. The
 lanes (17,835 and 17,941 cells) are arithmetic; the scatter (7,201), the
 parser (2,502), the reducer (2,381), the cluster buffer (2,165) and the
 sequencer (849) hold the control that a fix is likely to touch.
@@ -1269,7 +1269,9 @@ flags' OR (an OR2). A lane flag sits behind the lane's stall clock gate,
 whose enable a spare flop on the free clock must copy as a recirculating
 mux (one more AO22 and an inverter).
 
-One group of spares therefore holds 17 cells of the kit's LVT flavour (the
+A group holds the gates of one small fix and one flop, so a fix that adds
+n registers takes n groups; the 1.1 bit would draw on three groups in the
+scatter and one in each lane. One group of spares holds 17 cells of the kit's LVT flavour (the
 middle one of the three that the block uses; a metal-only fix cannot change
 a cell's Vt, which is a base layer):
 
@@ -1351,17 +1353,20 @@ spare-reach``):
      - 87.1 ps
      - 108.7 ps
 
-The control paths that late fixes touch have more slack than the block's
-worst path (+27.4 ps at SS in 1.4, a lane multiplier, where no fix can add
-a gate): the stall decision +93.6 ps, the distribution +152.4 ps and the SRAM
-gate enables +214.1 ps at SS. A budget of 65 ps, the stall decision's slack
-less 30% for the ECO's own repair and the spread between the flow's timing
-and the sign-off's, buys one spare gate at 20 um, or two gates at about
-7 um. So every logic cell has a spare of each kind within 20 um, centre to
-centre, Manhattan distance. A fix with two gates in series at 20 um (86.6
-ps) fits the stall decision only just and the distribution and gate enables
-with room; a fix on a path with less slack needs the restructuring of an RTL
-change.
+In 1.4 the stall decision met SS by +93.6 ps. A budget of 65 ps, that
+slack less 30% for the ECO's own repair and the spread between the flow's
+timing and the sign-off's, buys one spare gate at 20 um, or two gates at
+9.5 um. So every logic cell has a spare of each kind within 20 um, centre to
+centre, Manhattan distance. On run 24, the 1.5 layout, the stall decision meets SS by +67.5 ps. With
+30% kept for the ECO's repair and the spread between timers, 47 ps remain,
+which buy one spare gate at 11 um and no second gate in series, so a fix
+that needs two gates in series on the decision path needs the
+restructuring of an RTL change. The block's worst path on run 24 is the
+scatter's read-add-write add, +4.8 ps at SS, and a fix inside that pipeline
+needs an RTL change too. The distribution has +99.7 ps and the worst path
+into an SRAM gate's enable +95.6 ps (at ``u_jacc1``'s gate, counted from
+any start); a one-gate fix at 11 um took that enable to +60.6 ps in the
+review's trial.
 
 Count, area and distribution
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1384,8 +1389,9 @@ capacity, each edge's box grown by 5 um: where M6 leaves the west bank
 channel over ``u_jacc1`` (x 90.2 to 102.5, y 61.7 to 84.8 um) and round
 the four edges of the north band. The logic inside those windows is served
 from outside them. In the bank channels, 12.15 um of rows between the
-halos, the pin-edge strips leave 6.15 um in the middle, where five groups
-a channel stand one above the other, each spread over a few rows.
+halos, the pin-edge strips leave 6.15 um in the middle, where six groups
+a channel stand, five one above the other and a sixth beside the lowest,
+each spread over a few rows.
 
 The groups are made after global placement (``POST_GLOBAL_PLACE_TCL``), so
 that the placement of the logic is that of 1.4 and legalisation moves cells
@@ -1397,9 +1403,9 @@ Ties, clock and scan
 ~~~~~~~~~~~~~~~~~~~~
 
 Every data input of a spare (the gates' inputs and the flop's D) is held
-low by one of its group's two TIELOx1 cells, at most 16 inputs a tie (15 in
-practice): a TIELOx1 may drive 46.08 fF at SS, and 16 inputs of at most
-1.2 fF with a few microns of wire stay under a third of that. No input is
+low by one of its group's two TIELOx1 cells, at most 16 inputs a tie: each
+group's first tie holds 16 inputs and its second 14. The kit gives the tie
+cell no load limit, and each tie net carries less than 1.4 fF of wire. No input is
 held straight by a supply rail, the kit's flow holding constants through
 tie cells too, and no output drives a net, so a fix only cuts an input from its tie net
 and joins wires.
@@ -1413,13 +1419,15 @@ chain as keeps the chains within one flop of each other (8 chains of 1,378
 flops). A fix that uses it cuts D from its tie and keeps SI, SE and CLK, so
 the new register is scanned and clocked as built. A spare flop clocked free
 takes a clock edge in every cycle: 86 clock pins and their leaf wiring cost
-an estimated 0.1 mW at TT, a few leaf buffers, and hold repair on its scan
+0.13 mW at TT on run 24, a few leaf buffers, and hold repair on its scan
 hop; the cost in power, insertion and skew is measured in the record of the
 spare work. A fix that clocks its register behind a lane's stall gate
 instead copies the gate's enable as a recirculating AO22.
 
 Gates, ties and tie nets are ``dont_touch``, so repair neither resizes,
-buffers nor removes them. The flops are not: a ``dont_touch`` flop stops the
+buffers nor removes them. The database refuses a new connection to a
+``dont_touch`` cell, so a fix clears ``dont_touch`` on the spares and tie
+nets that it uses and keeps it on every other spare. The flops are not: a ``dont_touch`` flop stops the
 tree builder, which must connect its clock pin. They are fixed in place, and
 the spare inventory fails if one of them changes its cell.
 
@@ -1454,6 +1462,10 @@ the chains are stitched by location after the first global placement. The
 it holds an odd number of flops, which is the case for chains 1, 3, 4, 6 and
 7. The clock gates' test enables are all on ``scan_en``, so every flop
 shifts.
+
+Release 1.5 splices its 86 spare flops into the chains of 1.4 after global
+placement, each just ahead of the chain flop nearest to it, so that each of
+the eight chains holds 1,378 flops and none inverts (section Spare cells).
 
 From release 1.1 the block has 10,938 flops: the ECO adds the stage 9 flag of
 each lane, ``saturation_seen`` and ``saturation_report`` in the scatter and

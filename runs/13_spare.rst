@@ -89,13 +89,12 @@ The 25 edges of run 24 are each one track over the derated capacity of 6
 channel's mouth, and the detailed route of run 24 ended with no violation,
 as those of 1.4 did with 15 and 25 such edges. The remaining cause is the
 channel-to-channel traffic over the banks, which spares do not create and
-which the fixed 1.4 floorplan (no new soft blockage) leaves in place. One
-group (``spare_065``, centre 128.4, 96.8 um) stands just outside the 1.4
-window at the east channel's mouth, next to two of the new band edges. Run
-24c grew that window to y 100.5 um, which moved the group away: it gave 26
-edges in the same windows (14 at ``u_jacc1``'s pin edge, 7 at the east
-channel's mouth), so the
-group was not their cause, and the change was dropped.
+which the fixed 1.4 floorplan (no new soft blockage) leaves in place. Run
+24c asked whether spares beside the east channel's mouth caused the band
+edges there, and grew that keep-out window from y 96.2 to 100.5 um (run
+24's nearest group there, ``spare_045``, stands at 136.9, 101.1 um): it gave
+26 edges in the same windows (14 at ``u_jacc1``'s pin edge, 7 at the east
+channel's mouth), so the spares were not their cause, and the change was dropped.
 
 Before and after
 ----------------
@@ -171,9 +170,11 @@ not applicable: antenna, rebuilt, levels, record``.
 The spares draw 0.131 mW on the workload at TT: 0.129 mW in the 86 flops'
 clock pins and 1.5 uW of leakage in the gates. The tree, with 86 more
 sinks spread over the whole region, takes 0.41 mW more, so the block draws
-0.48 mW more. The earliest clock arrival at every corner is now a spare
-flop (``spare_005_flop_0`` at SS), which widens the skew to 78.0 ps at SS,
-2 ps inside the 80 ps limit.
+0.48 mW more. The skew at SS is 78.0 ps, 2 ps inside the 80 ps limit.
+The earliest clock arrival at SS and TT is a spare flop's
+(``spare_005_flop_0``), at FF a lane flop's; by the design review (N11) the
+spare flops account for 1.6 ps of the rise, and the cause of the later
+latest arrival was not traced.
 
 The spare inventory
 -------------------
@@ -228,8 +229,14 @@ What failed or went unchecked
 - The global route started the detailed route with 25 edges over the
   derated capacity, each explained above; the detailed route ended with no
   violation. The rule of none was not met.
-- Hold buffers grew by 1,526 cells (121 um2) with the wider skew. No cause
-  beyond the earlier spare flop arrivals was read.
+- Hold buffers grew by 1,526 cells (121 um2) with the wider skew. Their
+  cause was not traced.
+- The design review of the plan (section Release 1.5 spare cells, N1 to
+  N17) was written after runs 24a and 24, not before the first layout. It
+  worked three fixes through the plan in the timer on run 24, each possible
+  in metal only, and found the reach budget resting on 1.4's stall slack
+  (N3), the worst-path wording (N4), the SRAM gate enables' budget (N8) and
+  the tie figures (N15) wrong; the specification was corrected after it.
 - Release 1.5 has not been built by ``make signoff`` from a clean checkout,
   so it is not released, and ``signoff run signoff/nbe_spare.toml
   --release`` was not run.
