@@ -220,6 +220,12 @@ framed in red.
 What failed or went unchecked
 -----------------------------
 
+- CI's placement check found the spares' 2,924 supply pins loose in the
+  placed block (``CI FAIL supply_pins``), since the spares came after the
+  floorplan's supply connection and were joined to VDD and VSS only by the
+  clock tree stage. ``flow/spare/spares.tcl`` now ends with the supply
+  connection; the rebuilt final DEF is byte-identical to run 24's (sha256
+  119666fb87851009...).
 - Setup at SS fell from +27.4 to +4.8 ps (``u_scatter.add_old[160]`` to
   ``u_scatter.write_sum[199]``). It passes, but the scatter's read-add-write
   lost most of its margin, and the stall decision lost 26 ps, from +93.6 to

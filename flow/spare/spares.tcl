@@ -556,3 +556,6 @@ for {set k 0} {$k < $chains} {incr k} {
 close $out
 puts [format "Spare: %d flops joined the chains, each beside a chain flop at most %.2f um away" \
   [llength $spare_flops] [tcl::mathfunc::max {*}$::spare_hops]]
+
+# the spares came after the floorplan's supply connection
+global_connect
