@@ -1,5 +1,5 @@
-Run 24: release 1.5, spare cells for metal-only ECOs
-====================================================
+Runs 24 and 25: release 1.5, spare cells for metal-only ECOs
+============================================================
 
 Release 1.5 is the 1.4 block with 86 groups of spare cells made by the
 layout after synthesis (Rennesa-NBE specification, section Spare cells).
@@ -243,6 +243,28 @@ What failed or went unchecked
   in metal only, and found the reach budget resting on 1.4's stall slack
   (N3), the worst-path wording (N4), the SRAM gate enables' budget (N8) and
   the tie figures (N15) wrong; the specification was corrected after it.
-- Release 1.5 has not been built by ``make signoff`` from a clean checkout,
-  so it is not released, and ``signoff run signoff/nbe_spare.toml
-  --release`` was not run.
+- Release 1.5 has not been built by ``make signoff`` of the six releases
+  from a clean checkout, so it is not released.
+
+Run 25: a clean checkout
+------------------------
+
+A clean checkout of commit 37d7ab0 in a build folder of its own ran ``make
+compact-layout``, ``make compact-handoff-views`` and ``make signoff-spare``
+on eight threads in 22.5 minutes for the last step. It rebuilt the 1.4 final
+DEF byte-identical to run 23's (sha256 8c2d6d5d...) and the 1.5 final DEF
+byte-identical to run 24's (119666fb...), and signed off 1.5 alone:
+
+.. code-block:: text
+
+   == release 1.5
+   PASS  handoff
+   PASS  command
+         SIGNOFF PASS nbe_spare: 31 passed; not applicable: antenna, rebuilt, levels
+   PASS  spare-lef-check ... spare-power-breakdown (16 project checks)
+   release 1.5: 17 passed, 0 failed
+   release 1.5: signed off
+
+The rebuild of 1.0 to 1.3 and their sign-off, which ``make signoff`` adds,
+were not part of run 25. CI passed 36 of 36 steps in 996 s on a clean clone
+of commit 5764603 with an empty home folder, on eight threads.

@@ -288,7 +288,7 @@ SRAMs' typical-only views are estimates.
      - 37
      - not routed
      - 9,559 (placed)
-     - "Run 24: release 1.5, spare cells for metal-only ECOs"
+     - "Runs 24 and 25: release 1.5, spare cells for metal-only ECOs"
    * - 24
      - 30a8b71
      - spares after global placement, whole flow, sign-off in the work tree, recorded
@@ -298,7 +298,7 @@ SRAMs' typical-only views are estimates.
      - 25
      - 0
      - 10,260
-     - "Run 24: release 1.5, spare cells for metal-only ECOs"
+     - "Runs 24 and 25: release 1.5, spare cells for metal-only ECOs"
    * - 24c
      - work tree
      - global route: 24 with the east channel's mouth kept clear of spares to y 100.5 um
@@ -308,10 +308,20 @@ SRAMs' typical-only views are estimates.
      - 26
      - not routed
      - not read
-     - "Run 24: release 1.5, spare cells for metal-only ECOs"
+     - "Runs 24 and 25: release 1.5, spare cells for metal-only ECOs"
+   * - 25
+     - 37d7ab0
+     - clean checkout: 1.4 rebuilt, 1.5 rebuilt and signed off alone (make signoff-spare)
+     - +4.8
+     - 0
+     - +8.8 (FF)
+     - 25
+     - 0
+     - 10,260
+     - "Runs 24 and 25: release 1.5, spare cells for metal-only ECOs"
 
 Runs 03 to 05 are estimated after the tree, with propagated clocks at SS and
-FF together. Runs 06 to 19, 22, 23 and 24 are sign-off's readings with extracted
+FF together. Runs 06 to 19 and 22 to 25 are sign-off's readings with extracted
 parasitics; the placed figures of runs 18, 20, 21 and 22 use ideal clocks
 and estimated wires. From run 20 the overflow counts gcell edges over the
 global router's derated capacity; in runs 20 to 23 every such edge still
