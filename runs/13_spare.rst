@@ -266,5 +266,9 @@ byte-identical to run 24's (119666fb...), and signed off 1.5 alone:
    release 1.5: signed off
 
 The rebuild of 1.0 to 1.3 and their sign-off, which ``make signoff`` adds,
-were not part of run 25. CI passed 36 of 36 steps in 996 s on a clean clone
+were not part of run 25. ``signoff run signoff/nbe_spare.toml --release``,
+once on run 25's build, printed "SIGNOFF PASS nbe_spare: 31 passed; not
+applicable: antenna, rebuilt, levels" (mutants 28 of 30 with survivors 4 and
+16, control mutants 17 of 20 at the release bars with survivors 91, 92 and
+95, as in 1.4). CI passed 36 of 36 steps in 996 s on a clean clone
 of commit 5764603 with an empty home folder, on eight threads.
