@@ -161,3 +161,21 @@ spare-area-budget:
 		GOAL_DIE_AREA=37672 $(LAYOUT_RUN) $(REPO_DIR)/scripts/area_budget.tcl > $(SPARE_BUILD)/budget/area_budget_routed.log 2>&1 || \
 		{ grep "^FAIL" $(SPARE_BUILD)/budget/area_budget_routed.log || tail -20 $(SPARE_BUILD)/budget/area_budget_routed.log; exit 1; }
 	@cat $(SPARE_BUILD)/budget/area_budget_routed.txt
+
+# The 1.4 and 1.5 clock trees side by side at SS on the routed blocks: depth,
+# arrivals and skew by branch, with and without the spare flops, and the hold
+# buffers by the flop they end at. A report without a limit, for the cause of
+# the 1.5 skew and hold buffers (run record "Spare cells", section Clock tree).
+SPARE_TREE := $(SPARE_BUILD)/tree
+.PHONY: spare-tree-compare
+spare-tree-compare:
+	@mkdir -p $(SPARE_TREE)
+	@for release in compact spare; do \
+		LIBS="$(SLOW_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) ODB=$(BUILD)/$$release/flow/results/asap7/nbe/base/6_final.odb \
+		SPEF=$(BUILD)/$$release/flow/results/asap7/nbe/base/6_final.spef SDC=$(REPO_DIR)/$(FAST_SDC_DIR)/nbe_func.sdc \
+		SINKS=$(SPARE_TREE)/sinks_$$release.txt HOLD=$(SPARE_TREE)/hold_$$release.txt \
+		$(LAYOUT_RUN) $(REPO_DIR)/scripts/clock_tree_dump.tcl > $(SPARE_TREE)/dump_$$release.log 2>&1 || \
+		{ grep "^FAIL" $(SPARE_TREE)/dump_$$release.log || tail -20 $(SPARE_TREE)/dump_$$release.log; exit 1; }; \
+	done
+	@python3 scripts/clock_tree_compare.py 1.4=$(SPARE_TREE)/sinks_compact.txt,$(SPARE_TREE)/hold_compact.txt \
+		1.5=$(SPARE_TREE)/sinks_spare.txt,$(SPARE_TREE)/hold_spare.txt | tee $(SPARE_TREE)/compare.txt

@@ -173,8 +173,79 @@ sinks spread over the whole region, takes 0.41 mW more, so the block draws
 0.48 mW more. The skew at SS is 78.0 ps, 2 ps inside the 80 ps limit.
 The earliest clock arrival at SS and TT is a spare flop's
 (``spare_005_flop_0``), at FF a lane flop's; by the design review (N11) the
-spare flops account for 1.6 ps of the rise, and the cause of the later
-latest arrival was not traced.
+spare flops account for 1.6 ps of the rise. The cause of the rest is traced
+in the next section.
+
+Clock tree
+----------
+
+``make spare-tree-compare`` reads the final layouts of 1.4 and 1.5 at SS
+with their extracted parasitics (those of runs 22 and 24, byte-identical to
+runs 23 and 25's) and gives each flop clock pin's depth in clock cells and
+its arrivals, grouped by the clock cell three levels below the ``clk`` port:
+the clock gates of the two lanes and of the cluster buffer, which the trunk
+feeds directly, and the branches of the ungated tree under the trunk's last
+net ``clk_trunk_1``. The skew here is over flop pins only.
+
+.. code-block:: text
+
+   1.4     flops  late min   mean    max  early min   skew   depth:flops
+   all     10938     223.2  239.7  252.9      190.5   62.3   6:4974 7:3836 8:2128
+   branch                         flops spare  late mean    max  early min   depth:flops
+   clkbuf_1_0__f_clk_trunk_1        953     0      238.4  249.9      192.0   6:24 7:884 8:45
+   clkbuf_1_1__f_clk_trunk_1       1179     0      242.6  252.9      194.8   6:36 7:1143
+   clkbuf_leaf_0_clk_trunk_1       2385     0      241.5  252.2      190.5   6:510 7:1809 8:66
+   clkbuf_leaf_1_clk_trunk_1        481     0      241.5  247.2      197.1   8:481
+   g_lane[0] clock gate            2202     0      236.5  243.8      199.2   6:2202
+   g_lane[1] clock gate            2202     0      236.9  241.7      198.1   6:2202
+   u_cluster clock gate            1536     0      243.2  250.7      198.7   8:1536
+
+   1.5     flops  late min   mean    max  early min   skew   depth:flops
+   all     11024     230.6  253.7  278.6      200.6   78.0   6:2202 7:2922 8:5843 9:57
+   logic   10938     233.0  253.8  278.6      202.2   76.4   6:2202 7:2836 8:5843 9:57
+   spare      86     230.6  240.7  250.0      200.6   49.4   7:86
+   branch                         flops spare  late mean    max  early min   depth:flops
+   clkbuf_2_0_0_clk_trunk_1         601    19      253.9  262.5      202.2   7:43 8:558
+   clkbuf_2_1_0_clk_trunk_1         456    19      251.9  261.5      200.6   7:52 8:404
+   clkbuf_2_2__f_clk_trunk_1       1720    26      255.2  267.7      202.2   7:346 8:1319 9:55
+   clkbuf_2_3__f_clk_trunk_1       1826    22      259.3  278.6      204.1   7:279 8:1545 9:2
+   clkbuf_leaf_0_clk_trunk_1        481     0      259.7  264.6      211.4   8:481
+   g_lane[0] clock gate            2202     0      249.2  254.0      208.7   7:2202
+   g_lane[1] clock gate            2202     0      248.9  257.4      210.2   6:2202
+   u_cluster clock gate            1536     0      257.3  264.9      211.4   8:1536
+
+The 86 spare flops all joined the ungated tree under ``clk_trunk_1``, whose
+sinks rose from 4,998 to 5,084. The tree builder split that net into four
+branches (``clkbuf_2_*``) where 1.4 had two (``clkbuf_1_*``) and a leaf
+buffer, so most of the ungated flops sit one clock cell deeper (5,843 at
+depth 8 against 2,128), and it then balanced the gated subtrees up to them
+(the ``g_lane[0]`` gate's flops also one cell deeper). Every branch's mean
+arrival rose by 11 to 18 ps, the whole tree's by 14.0 ps; the spread of the
+late arrivals grew from 29.7 to 48.0 ps, with the latest in branch
+``clkbuf_2_3`` (``u_inbound.head_data[330]``, 278.6 ps). The spare flops,
+at depth 7 on short branches, are the earliest (200.6 ps early), but
+without them the skew over the flops is still 76.4 ps. So the rise of the
+insertion and skew comes from the extra level that the spare flops' count
+brought to the ungated tree, not from their own arrivals.
+
+The same report follows the hold buffers down to the flop their chain ends
+at. Of the 1,526 new hold buffers, 1,195 end at ``u_inbound`` flops
+(1,098 to 2,293): ``tail_data`` 682 to 1,337 and ``head_data`` 401 to 941,
+both in the latest branches. Their chains start at the input ports' buffers
+(456 to 507 chains) and at ``u_inbound``'s own cells (327 to 596): a later
+capture clock against a fixed input delay or an earlier launch needs more
+hold delay (the tree is the same at every corner; the arrivals here are
+SS's). 80 chains start at a spare flop's output, which feeds the
+scan input of the next chain flop, and 20 end at a spare flop; the spare
+flops' early clock makes those shift paths hold-critical.
+
+A fix from this cause would keep the spare flops out of the tree builder's
+sink count: connect each to the nearest leaf net of the tree after it is
+built, or leave them off the tree with their clock tied and off the chains,
+so that a fix that uses one connects its clock to the nearest leaf net in
+metal. Either changes the base layers, so it is left to a later base
+layout; release 1.6 keeps the base layers of 1.5, and a fix there that uses
+a spare flop meets the tree as it stands above.
 
 The spare inventory
 -------------------
@@ -235,8 +306,9 @@ What failed or went unchecked
 - The global route started the detailed route with 25 edges over the
   derated capacity, each explained above; the detailed route ended with no
   violation. The rule of none was not met.
-- Hold buffers grew by 1,526 cells (121 um2) with the wider skew. Their
-  cause was not traced.
+- Hold buffers grew by 1,526 cells (121 um2) with the wider skew; their
+  cause, traced in section Clock tree on run 24's layout, is the extra
+  level of the ungated tree. Neither fix from that cause was tried.
 - The design review of the plan (section Release 1.5 spare cells, N1 to
   N17) was written after runs 24a and 24, not before the first layout. It
   worked three fixes through the plan in the timer on run 24, each possible
