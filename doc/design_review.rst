@@ -1540,7 +1540,7 @@ The plan of release 1.5 (commit 3cc9e2d, the Rennesa-NBE specification's
 section Spare cells) was read against the sections Scatter, stall and drain,
 SRAM clock gating, Speed grade of release 1.3 and Area of release 1.4,
 separately from its writing, and held against the routed 1.5 block (run 24)
-and the record "Runs 24 and 25: release 1.5, spare cells for metal-only ECOs".
+and the record "Runs 24 to 26: release 1.5, spare cells for metal-only ECOs".
 Three late fixes were worked through the plan on run 24. The first adds a
 term to the scatter's bank-conflict check, the second a sticky status bit in
 a free bit of the drain's last word, and the third an enable in front of a

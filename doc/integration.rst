@@ -873,8 +873,10 @@ Release 1.5
 Release 1.5 is the 1.4 block with spare cells for metal-only ECOs
 (Rennesa-NBE specification, section Spare cells). The netlist of the logic,
 the floorplan, the pins and the grid are those of 1.4. The figures below are
-from run 24 (record "Runs 24 and 25: release 1.5, spare cells for
-metal-only ECOs"); release 1.5 has not yet been built from a clean checkout.
+from run 24 (record "Runs 24 to 26: release 1.5, spare cells for
+metal-only ECOs"); run 26, ``make signoff`` from a clean checkout of commit
+141deb5, built the same final layout byte for byte and signed it off, and
+its views are release 1.5's.
 
 ``make spare-handoff-views`` writes the views of 1.5 by the rules of
 section Hand-off views into ``build/spare/handoff``, with the spare list

@@ -1,4 +1,4 @@
-Runs 24 and 25: release 1.5, spare cells for metal-only ECOs
+Runs 24 to 26: release 1.5, spare cells for metal-only ECOs
 ============================================================
 
 Release 1.5 is the 1.4 block with 86 groups of spare cells made by the
@@ -315,8 +315,7 @@ What failed or went unchecked
   in metal only, and found the reach budget resting on 1.4's stall slack
   (N3), the worst-path wording (N4), the SRAM gate enables' budget (N8) and
   the tie figures (N15) wrong; the specification was corrected after it.
-- Release 1.5 has not been built by ``make signoff`` of the six releases
-  from a clean checkout, so it is not released.
+- Runs 24 and 25 did not build 1.0 to 1.3; run 26 did (below).
 
 Run 25: a clean checkout
 ------------------------
@@ -344,3 +343,43 @@ applicable: antenna, rebuilt, levels" (mutants 28 of 30 with survivors 4 and
 16, control mutants 17 of 20 at the release bars with survivors 91, 92 and
 95, as in 1.4). CI passed 36 of 36 steps in 996 s on a clean clone
 of commit 5764603 with an empty home folder, on eight threads.
+
+Run 26: make signoff of the six releases
+----------------------------------------
+
+A clean checkout of commit 141deb5 in a build folder of its own ran ``make
+signoff THREADS=8`` in 111 minutes (wall clock; 924 CPU minutes). It built
+all six releases and their final DEFs are byte-identical to those of run 23
+and run 25:
+
+.. code-block:: text
+
+   1.0  d7563705ace81fd8...    1.3  1601b1c7b65bce33...
+   1.1  78ae89147d2f5d37...    1.4  8c2d6d5d4381ffee...
+   1.2  08c437c4132abd53...    1.5  119666fb87851009...
+
+   SIGNOFF PASS nbe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   release 1.0: 13 passed, 0 failed
+   SIGNOFF PASS nbe_eco: 31 passed; not applicable: antenna, rebuilt, levels
+   release 1.1: 14 passed, 0 failed
+   SIGNOFF PASS nbe_lp: 31 passed; not applicable: antenna, rebuilt, levels
+   release 1.2: 18 passed, 0 failed
+   SIGNOFF PASS nbe_fast: 31 passed; not applicable: antenna, rebuilt, levels
+   release 1.3: 18 passed, 0 failed
+   SIGNOFF PASS nbe_compact: 31 passed; not applicable: antenna, rebuilt, levels
+   release 1.4: 14 passed, 0 failed
+   SIGNOFF PASS nbe_spare: 31 passed; not applicable: antenna, rebuilt, levels
+   release 1.5: 17 passed, 0 failed
+   signoff: signed off
+
+Each release's count takes in its hand-off views and the command; 1.5's
+project checks are spare-lef-check, the clock, path, stall, SRAM margin and
+SLVT reports, check-routed, reset-x, equiv, scan-shift,
+spare-same-synthesis, the inventory and its fault run, the trunk's fault
+run and the power breakdown. The 91 figures of the 1.5 sign-off report
+equal run 25's but for the simulator's run time, so every 1.5 figure above
+stands. ``make spare-handoff-views RUN=26`` on run 26's build wrote the
+1.5 views with a manifest naming commit 141deb5 and run 26 (LEF sha256
+82dade80..., GDS a0294a04...), and ``make spare-lef-check`` passed on them.
+Release 1.5 is commit 141deb5, run 26. The verdict at the release bars is
+run 25's (one ``--release`` run, on the same final layout).

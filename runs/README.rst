@@ -288,7 +288,7 @@ SRAMs' typical-only views are estimates.
      - 37
      - not routed
      - 9,559 (placed)
-     - "Runs 24 and 25: release 1.5, spare cells for metal-only ECOs"
+     - "Runs 24 to 26: release 1.5, spare cells for metal-only ECOs"
    * - 24
      - 30a8b71
      - spares after global placement, whole flow, sign-off in the work tree, recorded
@@ -298,7 +298,7 @@ SRAMs' typical-only views are estimates.
      - 25
      - 0
      - 10,260
-     - "Runs 24 and 25: release 1.5, spare cells for metal-only ECOs"
+     - "Runs 24 to 26: release 1.5, spare cells for metal-only ECOs"
    * - 24c
      - work tree
      - global route: 24 with the east channel's mouth kept clear of spares to y 100.5 um
@@ -308,7 +308,7 @@ SRAMs' typical-only views are estimates.
      - 26
      - not routed
      - not read
-     - "Runs 24 and 25: release 1.5, spare cells for metal-only ECOs"
+     - "Runs 24 to 26: release 1.5, spare cells for metal-only ECOs"
    * - 25
      - 37d7ab0
      - clean checkout: 1.4 rebuilt, 1.5 rebuilt and signed off alone (make signoff-spare)
@@ -318,10 +318,20 @@ SRAMs' typical-only views are estimates.
      - 25
      - 0
      - 10,260
-     - "Runs 24 and 25: release 1.5, spare cells for metal-only ECOs"
+     - "Runs 24 to 26: release 1.5, spare cells for metal-only ECOs"
+   * - 26
+     - 141deb5
+     - make signoff, clean checkout, all six signed off: release 1.5
+     - +24.1 (1.0), +19.3 (1.1), +30.4 (1.2), +15.8 (1.3), +27.4 (1.4), +4.8 (1.5)
+     - 0
+     - +9.9, +9.9, +10.0, +10.0, +8.7, +8.8 (FF)
+     - 0 (1.0), 22 (1.2), 2 (1.3), 15 (1.4), 25 (1.5), over the derated capacity
+     - 0
+     - 9,635, 9,695, 9,826, 9,925, 9,990, 10,260
+     - "Runs 24 to 26: release 1.5, spare cells for metal-only ECOs"
 
 Runs 03 to 05 are estimated after the tree, with propagated clocks at SS and
-FF together. Runs 06 to 19 and 22 to 25 are sign-off's readings with extracted
+FF together. Runs 06 to 19 and 22 to 26 are sign-off's readings with extracted
 parasitics; the placed figures of runs 18, 20, 21 and 22 use ideal clocks
 and estimated wires. From run 20 the overflow counts gcell edges over the
 global router's derated capacity; in runs 20 to 23 every such edge still
