@@ -1447,6 +1447,156 @@ output joined to a net of the logic (``make spare-inventory-fault``). It
 writes the spare list (instance, cell, place, tie) that the hand-off views
 carry.
 
+Discard report
+--------------
+
+Release 1.6 reports a discarded packet. Bit 125 of word 1,023 of a drain is
+set when at least one packet with an unknown opcode (0 or 6 to 15) that
+follows both the previous drain and the last reset, and precedes this drain
+in stream order, was discarded. It does not tell how many or which. Bit 125
+of words 0 to 1,022 and bits 124 to 120 of every word stay zero. The change
+is made as a metal-only ECO on the routed 1.5 block with its spare cells
+(section Spare cells), so its registers are spare flops and its logic spare
+gates; the RTL below is what they implement, gate for gate.
+
+Registers
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - unit
+     - next value
+     - reset
+   * - ``discard_seen``
+     - ``nbe_inbound``
+     - set in every cycle in which the parser takes a header with an
+       unknown opcode (``unknown_take``: state HEADER, head valid, opcode
+       neither a barrier nor a pair list); cleared in the cycle of
+       ``drain_start``; else held
+     - cleared; the clear takes priority over a set in the same cycle
+   * - ``discard_pending``
+     - ``nbe_inbound``
+     - takes ``discard_seen`` in the cycle of ``drain_start``; else held
+     - none
+   * - ``discard_report``
+     - ``nbe_j_scatter``
+     - takes ``discard_pending`` in the cycle ``d`` in which the drain
+       reader issues the read of word 1,023 (the saturation report's
+       capture); else held
+     - none
+   * - ``head_discarded``
+     - ``nbe_j_scatter``, output register
+     - ``discard_report`` AND the last bit of the word that the output
+       register holds in the next cycle, in every cycle
+     - none
+
+``force_data[125]`` is ``head_discarded``, a flop output like every other
+bit of the port. In 1.0 to 1.5 a tie cell held it low.
+
+Where the flag is divided
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The parser takes headers one at a time in stream order and holds a drain
+header at the barrier (states MARKER, SETTLE, BARRIER) until it starts;
+``drain_start`` is the cycle in which it leaves the barrier. No header is
+taken from the cycle in which the drain header reaches the parser to
+``drain_start``, so ``drain_start`` is the drain's place in the stream:
+
+* every unknown header ahead of the drain was taken in an earlier cycle and
+  has set ``discard_seen``, which ``drain_start`` copies to
+  ``discard_pending`` and clears;
+* every unknown header behind the drain is taken in ``drain_start + 1`` or
+  later, sets ``discard_seen`` after the copy, and counts toward the next
+  drain. Configuration and unknown packets are parsed while the drain runs,
+  so a flag divided at the read of word 1,023, as bit 126's is, would give
+  such a packet to this drain.
+
+``unknown_take`` and ``drain_start`` never meet in one cycle: the first
+needs state HEADER and the second state BARRIER.
+
+The value then travels with the drain. ``discard_pending`` holds from
+``drain_start`` to the read of word 1,023 in cycle ``d``: the next drain
+starts only when ``drain_busy`` has fallen after the last zero write in
+``d + 2``, so not before ``d + 3``. ``discard_report`` takes it in ``d`` and
+holds it until the next drain's read of its word 1,023; word 1,023 reaches
+the output register in ``d + 2`` at the earliest, and the earlier word 1,023
+leaves before the next drain reads its word 3 (section Saturation report),
+so the report is this drain's whenever the word loads, and ``head_discarded``
+keeps it however long ``force_ready`` holds the word. The output register
+loads a word whose last bit is set only from a read of word 1,023, which
+always loads ``discard_report`` first, so neither ``discard_pending`` nor
+``discard_report`` needs a reset: after a reset, the next drain loads both
+before its word 1,023 can reach the port.
+
+Cases
+~~~~~
+
+Each is a directed case of the 1.6 bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - what the registers do
+     - bit 125 of word 1,023
+   * - an unknown packet just ahead of a drain
+     - taken in HEADER in cycle ``t``; the drain header reaches HEADER in
+       ``t + 1`` at the earliest (``t + 1 + n`` behind ``n`` payload
+       beats) and starts later; ``drain_start`` copies the set flag
+     - set
+   * - an unknown packet just behind a drain, parsed while it runs
+     - taken in ``drain_start + 1`` or later (the drain's payload beats,
+       if any, skipped first); sets ``discard_seen`` after the copy
+     - clear on this drain, set on the next
+   * - two drains back to back, an unknown packet between them
+     - the second drain header waits at the barrier until ``drain_busy``
+       falls; the unknown header is taken before it, so the second
+       ``drain_start`` copies a set flag
+     - first as its own stream says, second set
+   * - two drains back to back, nothing between them
+     - the first ``drain_start`` cleared ``discard_seen``, and nothing sets
+       it before the second
+     - second clear
+   * - word 1,023 held at the port by ``force_ready`` low while unknown
+       packets and the next drain arrive
+     - the unknown headers set ``discard_seen``; the next ``drain_start``
+       (from ``d + 3``) may copy it to ``discard_pending`` while the word
+       waits; ``discard_report`` changes only at the next drain's read of
+       word 1,023, which waits for the queue to drain
+     - the waiting word keeps its own value; the next drain has the new
+       packets
+   * - an unknown packet of zero payload beats
+     - its header is taken in HEADER, which the parser does not leave
+     - set
+   * - an unknown packet whose payload beats look like headers
+     - the beats are skipped in state SKIP, where nothing is a header
+     - only the real header counts
+   * - ``in_valid`` bubbles inside an unknown packet's payload
+     - SKIP waits for each beat; the header was counted once
+     - set
+   * - a drain packet that carries payload beats
+     - ``drain_start``, then SKIP over its beats; an unknown header behind
+       them is taken after ``drain_start``
+     - the drain's own beats count for nothing
+   * - reset in mid-packet
+     - the reset clears ``discard_seen`` and returns the parser to HEADER;
+       the stream starts again with a new packet
+     - clear unless an unknown packet follows the reset
+   * - reset in the cycle that takes an unknown header
+     - the clear takes priority over the set
+     - clear
+   * - an unknown header in the first cycle after the reset ends
+     - the beat waits while ``in_ready`` is low (Rennesa-NBE interface,
+       section Reset) and is then taken as a new packet's header
+     - set
+
+Reset reaches the parser and the scatter as copies of one pipeline
+(section Clock, reset and modes). A ``drain_start`` in a cycle in which the
+parser's copy is high can load ``discard_pending``; the scatter's reset
+ends that drain, and the next drain loads the register again.
+
 Scan
 ----
 
