@@ -359,6 +359,7 @@ include flow/lp.mk
 include flow/fast.mk
 include flow/compact.mk
 include flow/spare.mk
+include flow/metal.mk
 include scripts/area_budget.mk
 include lp/bench.mk
 include lp/held_reads.mk

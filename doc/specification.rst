@@ -1597,6 +1597,99 @@ Reset reaches the parser and the scatter as copies of one pipeline
 parser's copy is high can load ``discard_pending``; the scatter's reset
 ends that drain, and the next drain loads the register again.
 
+Gate-level fix
+~~~~~~~~~~~~~~
+
+The fix joins spare cells of the routed 1.5 block to nets that it already
+has. ``flow/metal/find_taps.py`` finds those nets in the 1.5 final netlist
+by their function of the registers and ports they derive from, on 4,096
+random states of every register and input with the SS Liberty functions,
+and not by the names that synthesis gave them. ``drain_start`` is true in
+too few states for that, so it is found as the one net that, cut free,
+makes ``u_scatter.drain_busy``'s next state equal ``!rst & (start | busy &
+!(zero_valid & zero_last))``, and which is zero outside state BARRIER with
+a drain opcode. Where a function has buffered copies, the copy whose driver
+stands nearest to the spare is taken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tap
+     - function
+     - net on run 24
+   * - ``header``
+     - state HEADER and head valid
+     - ``u_inbound._1199_``
+   * - ``not_barrier``
+     - head opcode not 1, 3, 4 or 5
+     - ``u_inbound._1196_``
+   * - ``list_opcode``
+     - head opcode 2 where a header is taken
+     - ``u_inbound._1202_``
+   * - ``parser_reset_n``
+     - the inverse of the parser's reset copy, ``u_reset.rst[0]``
+     - ``_0087_``, its flop's QN
+   * - ``drain_start``
+     - the drain leaves the barrier
+     - ``u_scatter._05070_``
+   * - ``drain_read``
+     - the drain reader issues a read
+     - ``net2859`` (copies ``net2856``, ``net2857``)
+   * - ``word_last``
+     - drain word counter at 1,023
+     - ``u_scatter._03569_`` (copy ``net6097``)
+   * - ``head_last_next``
+     - the D net of ``u_scatter.head_word[120]``
+     - ``u_scatter._03321_``
+
+Each register takes a spare flop and the gates of the flop's own group. The
+flop stores the register's value and drives its QN on the scan net that it
+already has. The group is the free one with the least sum of Manhattan
+distances from its flop to the cells that the register joins, taken in the
+order ``discard_seen``, ``discard_report``, ``head_discarded``,
+``discard_pending``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - group, flop at (um)
+     - gates and next state
+   * - ``discard_seen``
+     - 080, (96.5, 146.1)
+     - NAND2 (``header``, ``not_barrier``), NOR2 of that with
+       ``list_opcode`` (``unknown_take``), NOR2 (QN, ``drain_start``),
+       OA21 of the two NOR2s with ``parser_reset_n``
+   * - ``discard_pending``
+     - 061, (96.8, 136.4)
+     - INV (seen's QN), NOR2 (``drain_start``, QN), AO21 (``drain_start``,
+       seen, that NOR2)
+   * - ``discard_report``
+     - 043, (100.5, 100.2)
+     - AND2 (``drain_read``, ``word_last``) for the capture, INV (pending's
+       QN), NOR2 (capture, QN), AO21 (capture, pending, that NOR2), INV
+       (QN) for the report
+   * - ``head_discarded``
+     - 077, (143.3, 15.7)
+     - AND2 (report, ``head_last_next``); INV (QN) drives
+       ``force_data[125]``
+
+That is 4 flops and 14 gates of 4 groups. Each used input is cut from its
+group's tie net and joined as listed; no spare output was on a net before,
+and the tie cell that held ``force_data[125]`` stays in place with no net.
+A spare flop has no reset pin, so ``discard_seen`` is cleared through its
+D: the OA21 takes ``parser_reset_n``, and the reset copy holds for at
+least 8 cycles. The other three registers need no reset (section Where the
+flag is divided). The taps lie 2.3 to 21.4 um from the spare that they
+join. Two wires cross the block: pending's QN from group 061 to group 043
+(39.4 um) and the report from group 043 to group 077 (128.9 um), each from
+flop to flop, so that no long wire stands on a path with the tapped logic.
+``head_discarded``'s group lies 19.8 um from the port's pin and 21.4 um
+from ``u_scatter.head_word[120]``'s data gate, whose path starts at the
+``force_ready`` port. ``flow/metal/find_taps.py`` writes the list of
+spares used, with every pin, net, the cell it joins and the distance, as
+``metal_spares.csv`` beside the layout.
+
 Scan
 ----
 
