@@ -164,7 +164,7 @@ the last reset, and precedes this drain in the stream, had its force scalar
 clipped in step 7 of the force computation, in full or exclusion mode. A
 scalar is clipped when ``RNE(T, 20)`` lies outside the 24-bit range, and a
 scalar that rounds exactly to -2^23 or 2^23 - 1 is not clipped. Bit 126 of
-every other word, and bits 125 to 120 of every word, are zero.
+every other word, and bits 124 to 120 of every word, are zero.
 
 .. list-table::
    :header-rows: 1
@@ -190,6 +190,39 @@ port. Bit 126 is clear when no pair has saturated since the later of the
 previous drain and the last reset. In particular, a drain that directly
 follows a reset or another drain, with no pair-list entry between them,
 returns bit 126 clear.
+
+From release 1.6, bit 125 of word 1,023 is the discard flag. It is set when
+at least one packet with an unknown opcode (0 or 6 to 15) that follows both
+the previous drain and the last reset, and precedes this drain in the
+stream, was discarded. It does not tell how many or which. Bit 125 of every
+other word is zero, and in releases 1.0 to 1.5 it is always zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - effect on the flag
+   * - a header with an unknown opcode is taken
+     - the flag is set; further unknown packets change nothing
+   * - payload beats of any packet, ``in_valid`` bubbles, known packets
+     - none
+   * - the drain's header leaves the parser's barrier
+     - the flag is captured for this drain and cleared in the same cycle
+   * - the drain reads word 1,023 from its bank
+     - the captured value moves to the word
+   * - word 1,023 waits at the port with ``force_ready`` low
+     - the word keeps its value, while unknown packets and the next drain
+       behind it count toward the next drain
+   * - reset
+     - the flag is cleared; a drain that the reset interrupts is not resumed
+
+Unlike bit 126, bit 125 is divided where the drain stands in the stream,
+because configuration and unknown packets behind a drain are parsed while
+it runs. A packet ahead of the drain always counts toward it, and a packet
+behind it always counts toward the next one, whatever ``force_ready`` does.
+``force_data[125]`` is a flop output with a clock-to-output arc in the
+block's timing views, like every other bit of the port; in 1.0 to 1.5 it
+was held low by a tie cell.
 
 Reset
 -----

@@ -176,8 +176,12 @@ Force word (128 bits)
      - fy
    * - ``[119:80]``
      - fz
-   * - ``[125:120]``
+   * - ``[124:120]``
      - zero
+   * - ``[125]``
+     - discarded, set only on word 1,023 of a drain from release 1.6
+       (section Discard report); zero on every other word, and zero in
+       1.0 to 1.5
    * - ``[126]``
      - saturated, set only on word 1,023 of a drain (section Saturation
        report); zero on every other word
@@ -517,7 +521,8 @@ Bit 126 of word 1,023 of a drain is set when at least one atom pair of an
 entry that follows both the previous drain and the last reset, and precedes
 this drain in stream order, saturated in step 7, in full or exclusion mode.
 It does not tell how many pairs saturated or which. Bit 126 of words 0 to
-1,022 and bits 125 to 120 of every word are zero.
+1,022 and bits 124 to 120 of every word are zero (bit 125: section Discard
+report).
 
 Each lane registers its saturation flag with the force scalar in stage 9.
 The scatter holds one flag, ``saturation_seen``, which is set in every cycle
@@ -1488,8 +1493,9 @@ Registers
      - none
    * - ``head_discarded``
      - ``nbe_j_scatter``, output register
-     - ``discard_report`` AND the last bit of the word that the output
-       register holds in the next cycle, in every cycle
+     - takes ``discard_report`` AND the last bit of the word that the
+       output register loads, whenever it loads (``force_ready`` high or
+       ``force_valid`` low); else held, as bit 126
      - none
 
 ``force_data[125]`` is ``head_discarded``, a flop output like every other
@@ -1521,7 +1527,7 @@ The value then travels with the drain. ``discard_pending`` holds from
 starts only when ``drain_busy`` has fallen after the last zero write in
 ``d + 2``, so not before ``d + 3``. ``discard_report`` takes it in ``d`` and
 holds it until the next drain's read of its word 1,023; word 1,023 reaches
-the output register in ``d + 2`` at the earliest, and the earlier word 1,023
+the output register in ``d + 1`` at the earliest, and the earlier word 1,023
 leaves before the next drain reads its word 3 (section Saturation report),
 so the report is this drain's whenever the word loads, and ``head_discarded``
 keeps it however long ``force_ready`` holds the word. The output register
@@ -1638,9 +1644,15 @@ stands nearest to the spare is taken.
    * - ``word_last``
      - drain word counter at 1,023
      - ``u_scatter._03569_`` (copy ``net6097``)
-   * - ``head_last_next``
-     - the D net of ``u_scatter.head_word[120]``
+   * - ``head_last_load``
+     - the last bit of the word that the output register loads, the D net
+       of ``u_scatter.head_word[120]``, checked against the queue's
+       registers
      - ``u_scatter._03321_``
+   * - ``head_load``
+     - ``force_ready`` or not ``force_valid``: the enable of the clock gate
+       ahead of ``u_scatter.head_word[120]``, found through the tree
+     - ``u_scatter._02513_`` (copy ``net12996``)
 
 Each register takes a spare flop and the gates of the flop's own group. The
 flop stores the register's value and drives its QN on the scan net that it
@@ -1670,23 +1682,27 @@ order ``discard_seen``, ``discard_report``, ``head_discarded``,
        QN), NOR2 (capture, QN), AO21 (capture, pending, that NOR2), INV
        (QN) for the report
    * - ``head_discarded``
-     - 077, (143.3, 15.7)
-     - AND2 (report, ``head_last_next``); INV (QN) drives
+     - 010, (138.8, 28.4)
+     - AND2 (report, ``head_last_load``), NOR2 (``head_load``, QN), AO21
+       (``head_load``, that AND2, that NOR2); INV (QN) drives
        ``force_data[125]``
 
-That is 4 flops and 14 gates of 4 groups. Each used input is cut from its
+That is 4 flops and 16 gates of 4 groups. The output register is clocked
+behind a clock gate that ``head_load`` opens, while a spare flop takes
+every clock edge, so ``head_discarded`` holds its value through its own
+AO21 and NOR2. Each used input is cut from its
 group's tie net and joined as listed; no spare output was on a net before,
 and the tie cell that held ``force_data[125]`` stays in place with no net.
 A spare flop has no reset pin, so ``discard_seen`` is cleared through its
 D: the OA21 takes ``parser_reset_n``, and the reset copy holds for at
 least 8 cycles. The other three registers need no reset (section Where the
-flag is divided). The taps lie 2.3 to 21.4 um from the spare that they
+flag is divided). The taps lie 2.3 to 13.0 um from the spare that they
 join. Two wires cross the block: pending's QN from group 061 to group 043
-(39.4 um) and the report from group 043 to group 077 (128.9 um), each from
+(39.4 um) and the report from group 043 to group 010 (109.9 um), each from
 flop to flop, so that no long wire stands on a path with the tapped logic.
-``head_discarded``'s group lies 19.8 um from the port's pin and 21.4 um
-from ``u_scatter.head_word[120]``'s data gate, whose path starts at the
-``force_ready`` port. ``flow/metal/find_taps.py`` writes the list of
+``head_discarded``'s group lies 36.8 um from the port's pin, and 12.2 and
+11.7 um from the drivers of ``head_last_load`` and ``head_load``, whose
+paths start at the ``force_ready`` port. ``flow/metal/find_taps.py`` writes the list of
 spares used, with every pin, net, the cell it joins and the distance, as
 ``metal_spares.csv`` beside the layout.
 

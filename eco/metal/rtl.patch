@@ -100,20 +100,19 @@
    // output queue, head first
    logic [120:0]      fetch_word;
    logic [2:0][120:0] queue;
-@@ -343,7 +356,18 @@
+@@ -343,7 +356,17 @@
      end
    end
  
 -  assign force_data = {head_word[120], head_saturated, 6'd0, head_word[119:0]};
-+  // bit 125 takes the report with the last bit of the word that the output
-+  // register holds in the next cycle. The report changes only at the next
-+  // drain's read of word 1023, long after this word has left, so the bit
-+  // keeps its value while force_ready holds the word.
++  // bit 125 loads with the word, like bit 126. The report changes only at
++  // the next drain's read of word 1023, long after this word has left.
 +  logic head_discarded;
 +
 +  always_ff @(posedge clk) begin
-+    head_discarded <= discard_report && (head_load ? (queue_count != 2'd0 ? queue_front[120] : fetch_word[120])
-+                                                   : head_word[120]);
++    if (head_load) begin
++      head_discarded <= discard_report && (queue_count != 2'd0 ? queue_front[120] : fetch_word[120]);
++    end
 +  end
 +
 +  assign force_data = {head_word[120], head_saturated, head_discarded, 5'd0, head_word[119:0]};

@@ -157,6 +157,19 @@ class Block:
     def data_net(self, name):
         return self.cells[self.register(name)][1]["D"]
 
+    def gate_enable(self, name):
+        """Enable of the clock gate ahead of a register, through the tree's buffers."""
+        net = self.cells[self.register(name)][1]["CLK"]
+        while True:
+            cell, _ = self.driver[net]
+            master, pins = self.cells[cell]
+            if self.library.kind(master) == "gate":
+                return pins["ENA"]
+            inputs = [pin for pin in pins if not self.library.is_output(master, pin)]
+            if self.library.kind(master) != "logic" or len(inputs) != 1:
+                raise SystemExit(f"find_taps: no clock gate ahead of {name}")
+            net = pins[inputs[0]]
+
     def nets_equal(self, signature):
         return sorted(net for net in self.driver if self.values[net] == signature
                       and self.library.kind(self.cells[self.driver[net][0]][0]) == "logic")
@@ -273,8 +286,27 @@ def find_taps(block):
     word = [block.value(f"u_scatter.drain_word[{bit}]") for bit in range(10)]
     one_of("word_last", equal(word, 1023), "drain word counter at 1023")
 
+    # The output register sits behind a clock gate, so its D net is the value
+    # that a load takes and the gate's enable is the load.
+    queue_count = [block.value(f"u_scatter.queue_count[{bit}]") for bit in range(2)]
+    queue_head = [block.value(f"u_scatter.queue_head[{bit}]") for bit in range(2)]
+    entry_last = [block.value(f"u_scatter.queue[{121 * entry + 120}]") for entry in range(3)]
+    front_last = (equal(queue_head, 0) & entry_last[0] | equal(queue_head, 1) & entry_last[1]
+                  | (MASK ^ (equal(queue_head, 0) | equal(queue_head, 1))) & entry_last[2])
+    load_value = ((queue_count[0] | queue_count[1]) & front_last
+                  | (MASK ^ (queue_count[0] | queue_count[1])) & block.value("u_scatter.fetch_last"))
     head_last = block.data_net("u_scatter.head_word[120]")
-    taps["head_last_next"] = ([head_last], "next state of the output register's last bit (u_scatter.head_word[120])")
+    if block.values[head_last] != load_value:
+        raise SystemExit("find_taps: the D net of u_scatter.head_word[120] is not the word's last bit")
+    taps["head_last_load"] = ([head_last], "last bit of the word that the output register loads: the D net of "
+                                           "u_scatter.head_word[120]")
+
+    head_load = block.values["force_ready"] | (MASK ^ block.value("u_scatter.force_valid"))
+    enable = block.gate_enable("u_scatter.head_word[120]")
+    if block.values[enable] != head_load:
+        raise SystemExit(f"find_taps: the enable {enable} of u_scatter.head_word[120]'s clock gate is not the load")
+    one_of("head_load", head_load, "output register load: force_ready or not force_valid, the enable of "
+                                   "u_scatter.head_word[120]'s clock gate")
     return taps
 
 
@@ -318,7 +350,9 @@ FIX = [
         ("inv", "report", {"A": "qn:report"}),
     ]),
     ("head", [
-        ("and2", "head_next", {"A": "net:report", "B": "tap:head_last_next"}),
+        ("and2", "head_load_value", {"A": "net:report", "B": "tap:head_last_load"}),
+        ("nor2", "head_hold", {"A": "tap:head_load", "B": "qn:head"}),
+        ("ao21", "head_next", {"A1": "tap:head_load", "A2": "net:head_load_value", "B": "net:head_hold"}),
         ("inv", "force_data[125]", {"A": "qn:head"}),
     ]),
 ]
@@ -326,7 +360,7 @@ NEXT = {"seen": "seen_next", "pending": "pending_next", "report": "report_next",
 JOINS = {
     "seen": ["tap:header", "tap:not_barrier", "tap:list_opcode", "tap:drain_start", "tap:parser_reset_n"],
     "report": ["tap:drain_read", "tap:word_last"],
-    "head": ["tap:head_last_next", "port:force_data[125]"],
+    "head": ["tap:head_last_load", "tap:head_load", "port:force_data[125]"],
     "pending": ["tap:drain_start", "flop:seen", "flop:report"],
 }
 ORDER = ["seen", "report", "head", "pending"]
