@@ -1896,3 +1896,218 @@ mode ``shift`` were not timed for any fix. The causes of the later clock
 arrival (N11) and of the 1,526 further hold buffers that the record gives
 were not traced. The sign-off's report of run 24 was read as it stands in
 the build, and release 1.5 has no release run yet.
+
+Release 1.6 discard report
+--------------------------
+
+The plan of release 1.6 (commit ecfbc60, the Rennesa-NBE specification's
+section Discard report with its subsections Registers, Where the flag is
+divided, Cases and Gate-level fix) was read against the sections Packets,
+Scatter, stall and drain, Saturation report and Spare cells of the
+specification and the sections Drain and Reset of the Rennesa-NBE
+interface. The RTL change was read as the 1.6 sources that ``make
+metal-sources`` builds, and the parser, the drain reader, the output queue
+and the head register were followed cycle by cycle for every case of the
+plan. The connection list and the list of spares used that ``make
+metal-plan`` wrote, the ECO script and the spare list of run 24 were read.
+
+The tapped nets and the composed next states were checked on the 1.5 final
+netlist with the plan's own evaluator of the SS Liberty functions, on 4,096
+random states of every register and input. The fix was made in the timer's
+memory on the routed 1.5 database, with the parasitics of run 24 and the
+constraints of mode ``func``, one corner a session: setup at SS and hold at
+FF. Each tapped net kept its routed parasitics and took a branch from its
+nearest existing pin to the new load, and each new net was a star from its
+driver, both at the platform's mean wire (32.3 ohm and 0.173 fF a micron)
+over the Manhattan distance. The database was not written. Three
+alternatives were timed the same way.
+
+The division of the flag at ``drain_start`` and the three registers of the
+parser and the scatter hold, and their gates equal the RTL. The output bit
+does not. ``head_last_next`` is the data net of a register behind the output
+register's clock gate, so it carries the word being loaded rather than the
+register's next state, and the spare flop on the free clock loses bit 125
+whenever ``force_ready`` holds a word. The plan must change before the ECO
+runs (M1). Every new path and every tapped endpoint met setup at SS and hold
+at FF in the trials.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 28 22 18
+
+   * - id
+     - hazard and case
+     - seen
+     - verdict and fix
+     - run or check
+   * - M1
+     - ``head_discarded`` on a spare flop with ``clk`` free, its D the AND
+       of ``discard_report`` with ``u_scatter._03321_``, the D net of
+       ``u_scatter.head_word[120]``. Case: a word held at the port by
+       ``force_ready`` low.
+     - ``head_word[120]`` is clocked by ``u_scatter.clockgate$_9``, whose
+       enable ``u_scatter._02513_`` equals ``force_ready`` or not
+       ``force_valid`` (``head_load``) in every sampled state. Its D net
+       equals the load value (queue front or fetched word, bit 120) in
+       4,096 of 4,096 states and differs from the RTL's next value of bit
+       120 in 523, each with ``head_load`` low. With word 1,023 in the
+       head from ``d + 2`` and ``force_ready`` low, the load value is
+       ``fetch_last``, which is 0 from ``d + 2``, so bit 125 falls after
+       the word's first cycle at the port. With word 1,020 to 1,022 held
+       and word 1,023 in the queue or fetched, bit 125 rises on the held
+       word. The 1.5 review (N6) had given this bit a recirculating load
+       for the same reason.
+     - Fault, major. The plan's next state is not the RTL's, and the case
+       "word 1,023 held at the port" fails at gate level. Proposed fix:
+       the RTL loads the bit with the head,
+       ``if (head_load) head_discarded <= discard_report && (queue_count
+       != 2'd0 ? queue_front[120] : fetch_word[120]);``, and the group
+       gives an AND2 (report, ``u_scatter._03321_``), a NOR2
+       (``u_scatter._02513_``, QN), an AO21 (``u_scatter._02513_``, the
+       AND2, the NOR2) on D and the INV (QN) on the port. Group 010 is
+       proposed (see M7). The case table should add a word 1,020 to
+       1,022 held while word 1,023 waits behind it.
+     - 1.5 final netlist, evaluator of the plan at 4,096 states, RTL of the
+       scatter, fix timed at SS and FF (M6, M7)
+   * - M2
+     - The division at ``drain_start`` and the plan's cases: an unknown
+       packet just ahead of and just behind a drain, two drains back to
+       back with and without an unknown packet between them, zero payload,
+       payload beats that look like headers, ``in_valid`` bubbles, a drain
+       with payload, reset in mid-packet, reset in the cycle of the take,
+       a header in the first cycle after reset.
+     - ``unknown_take`` needs state HEADER and ``drain_start`` state
+       BARRIER, so they never meet. A header is taken only in HEADER,
+       and a drain header holds the parser from MARKER to BARRIER, so
+       every take ahead of the drain precedes ``drain_start`` and every
+       take behind it follows. SKIP takes payload beats without the
+       header decode, so beats never count. The read of word 1,023 in
+       ``d`` gives ``zero_valid`` and ``zero_last`` in ``d + 2``,
+       ``drain_busy`` low in ``d + 3`` and the next ``drain_start`` in
+       ``d + 3`` at the earliest. Word 1,023 is fetched in ``d + 1`` and
+       held by the output register from ``d + 2``. The next drain's
+       reader waits on the credit that the held word keeps, so it reads
+       at most words 0 to 2 before the word leaves. Each case gives the
+       bit that the plan states, apart from the held word of M1.
+     - Confirmed for the RTL.
+     - RTL of the parser and the scatter, followed by cycle
+   * - M3
+     - The gates of ``discard_seen``, ``discard_pending`` and
+       ``discard_report`` against the RTL, with the QN-only SDFHx1.
+     - Each flop stores the register's true value and gives its
+       complement on QN, and each user takes QN through an INV or a NOR2,
+       so the polarities agree. The composed next states equal the RTL's
+       in every sampled state: seen ``(unknown_take | seen & !start) &
+       !rst``, pending ``start ? seen : pending``, report ``capture ?
+       pending : report``. The AND2 of ``net2859`` and
+       ``u_scatter._03569_`` equals ``saturation_capture`` (set in 6
+       states). ``u_scatter._05070_`` is zero outside state BARRIER with
+       opcode 5, and its role rests on the cut of ``drain_busy``'s next
+       state, since it was set in none of the sampled states.
+     - Confirmed.
+     - evaluator of the plan at 4,096 states, 1.5 final netlist
+   * - M4
+     - Reset. The plan gives no reset to ``discard_pending``,
+       ``discard_report`` and ``head_discarded``, and clears
+       ``discard_seen`` through D with ``_0087_``, the QN of
+       ``u_reset.rst[0]``.
+     - ``_0087_`` is the inverse of the copy that clears the parser's
+       ``head_valid``. The reset pipeline gives every copy the same three
+       stages, so a ``drain_start`` in the parser's first reset cycle is
+       also the scatter's, whose reset takes priority in the drain reader
+       and ``drain_busy``. After reset ``force_valid`` is low, so the head
+       loads each cycle, ``fetch_last`` is 0 from the second reset cycle,
+       and ``head_discarded`` is 0 with ``discard_report`` still unknown,
+       in the RTL and in gates, in the plan's form and in that of M1. The
+       first drain loads ``discard_pending`` at its start and
+       ``discard_report`` at its word 1,023 before that word can reach the
+       head.
+     - Confirmed.
+     - RTL of the parser, scatter and reset pipeline, 1.5 final netlist.
+       The reset bench was not run
+   * - M5
+     - Spares free in 1.5.
+     - In groups 080, 061, 043, 077 and 010 every data input stands on its
+       own group's tie and no output drives a net, apart from each flop's
+       QN on its scan net. No 1.5 fix uses a spare.
+     - Confirmed.
+     - 1.5 final netlist and spare list
+   * - M6
+     - The new paths and the port, with the plan's connections and with
+       the fix of M1 in group 077.
+     - At SS the D pins meet setup by +172.7 ps (seen), +151.8 ps
+       (pending), +222.9 ps (report) and +163.6 ps (head, plan) or
+       +141.3 ps (head, M1 in 077). ``force_data[125]`` meets its 333 ps
+       output delay by +348.8 ps (plan) and +337.7 ps (077), against
+       +248.0 ps for bit 126. At FF the D pins hold by +50.8, +37.0 and
+       +38.8 ps and head by +71.9 ps (plan) or +37.1 ps (077, from
+       ``force_ready``), and the port by +19.7 and +23.2 ps (bit 126
+       +55.0 ps). The report wire of 128.9 um loads its INVx2 with 22.8 fF
+       and a 119 ps slew, and its path ends at +501.1 ps. Group 024's
+       BUFx4 on that wire moves head's D by 0.7 ps. Pending's 39.4 um wire
+       ends at +615.6 ps. No slew, load or fanout limit is exceeded.
+     - Confirmed. The long wires need no buffer.
+     - fix in the timer at SS and FF, mode ``func``
+   * - M7
+     - The taps' cost to the paths that they already carry.
+     - At SS: ``drain_start`` (three branches of 2.3 to 10.1 um) takes
+       ``drain_busy`` from +143.4 to +109.2 ps and ``drain_word[0]``, its
+       least endpoint, from +87.0 to +60.1 ps. ``u_inbound._1199_`` costs
+       14.0 ps (least endpoint +138.0 to +124.0 ps),
+       ``u_inbound._1196_`` 8.7 ps (+127.9 to +119.2 ps),
+       ``u_inbound._1202_`` 13.9 ps (+370.6 ps). The parser reset net
+       takes ``in_ready`` from +122.1 to +110.8 ps and costs at most 17.2
+       ps. ``net2859`` costs 15.1 ps (+341.4 ps) and
+       ``u_scatter._03569_`` 6.0 ps at ``saturation_report`` (+165.3 ps).
+       The tap on ``u_scatter._03321_``, 19.2 um from its nearest pin,
+       takes ``head_saturated`` from +188.8 to +149.5 ps. The fix of M1
+       taps the load enable too: in group 077 ``queue_count[1]``, the
+       ``force_ready`` path, goes from +56.8 to +51.6 ps and
+       ``u_scatter.clockgate$_3`` from +123.9 to +114.3 ps. In group 010
+       (``_02513_`` 2.9 um, ``_03321_`` 10.1 um away) they end at +53.4
+       ps and ``head_saturated`` at +165.0 ps, head's D at +154.5 ps and
+       +31.5 ps, and the port at +317.8 and +32.1 ps. No hold slack of a
+       tapped endpoint falls at FF.
+     - Confirmed. Group 010 costs the scatter's output paths less than
+       077 and is proposed for ``head_discarded``.
+     - fix in the timer at SS and FF, groups 077 and 010
+   * - M8
+     - The block's worst paths.
+     - The worst setup path stays ``u_scatter.add_old[160]`` to
+       ``write_sum[199]``, at +0.0 ps in this timer (+4.8 ps at sign-off),
+       in every trial. The worst hold path at FF stays +8.3 ps, a scan
+       input in the sequencer.
+     - Confirmed. The fix does not touch the read-add-write add.
+     - timer at SS and FF, before and after each trial
+   * - M9
+     - The tap finder. Every tap is found by its function, apart from
+       ``head_last_next``, which is taken by name as the register's D net.
+     - M1 came in through that tap. The finder's evaluator shows the
+       mismatch at once when given the RTL's next state.
+     - Weakness. The finder should check ``head_last_next`` against the
+       enable form of M1 (load enable and load value), and the gate
+       netlist after the ECO should be compared with the 1.6 RTL and run
+       on the 1.6 bench, held word case included, before release.
+     - ``flow/metal/find_taps.py`` read
+   * - M10
+     - The documents on bits 125 to 120.
+     - The specification's section Saturation report and the interface's
+       section Drain still give bits 125 to 120 of every word as zero,
+       and the interface has no entry for bit 125. Section Saturation
+       report counts word 1,023 as reaching the output register in ``d +
+       1`` (its load) and section Where the flag is divided in ``d + 2``
+       (the first cycle it is held).
+     - Fault, minor. Both sections should give bits 124 to 120 as zero
+       and refer bit 125 to section Discard report, and the interface
+       should gain a table for bit 125 like that of bit 126. One count of
+       ``d`` should be used in both sections.
+     - specification and interface read
+
+The following were not done. No bench, equivalence check, gate-level
+simulation, layout stage or sign-off was run, and the ECO was not made in
+the database. The changed nets are the timer's estimates from placement,
+with branches taken from the nearest pin, and no route was tried. Mode
+``shift``, the TT corner and hold at SS were not timed, and the scan hops
+of the four spare flops were not retimed. The functions were checked on
+random states of the 1.5 netlist, which cannot show ``drain_start`` set,
+and the cases were followed by hand in the RTL.

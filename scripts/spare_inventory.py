@@ -15,8 +15,13 @@ The inventory prints their count and area by kind and checks that:
 and writes the spare list (instance, cell, place, tie) with --list.  Any
 item that cannot be read fails.
 
+After a metal-only fix, --used takes the fix's list of spares (register,
+instance, cell, place, pin and net a line).  Each used spare must stand as
+listed with every listed pin on its planned net; the others are checked as
+above, and the reach is that of the free spares, reported but not failed.
+
     python3 scripts/spare_inventory.py BLOCK.def --platform DIR [--kit TCL]
-        [--reach UM] [--tie-fanout N] [--list CSV]
+        [--reach UM] [--tie-fanout N] [--list CSV] [--used CSV]
 """
 
 import argparse
@@ -72,6 +77,37 @@ def read_kit(path):
         raise Failure(f"the spare kit in {path} is not in threes")
     kit = {words[i]: (words[i + 1], int(words[i + 2])) for i in range(0, len(words), 3)}
     return kit, tie.group(1)
+
+
+def read_used(path):
+    """the fix's spares: instance to register, cell, place and pin nets"""
+    try:
+        with open(path) as handle:
+            rows = [line for line in handle if line.strip() and not line.startswith("#")]
+    except OSError as error:
+        raise Failure(f"cannot read {path}: {error.strerror}")
+    reader = csv.DictReader(rows)
+    columns = {"register", "instance", "cell", "x_um", "y_um", "pin", "net"}
+    if not reader.fieldnames or not columns <= set(reader.fieldnames):
+        raise Failure(f"{path} lacks the columns {', '.join(sorted(columns))}")
+    used = {}
+    for row in reader:
+        if any(not row[column] for column in columns):
+            raise Failure(f"{path}: incomplete line for {row['instance'] or 'no instance'}")
+        place = (row["register"], row["cell"], float(row["x_um"]), float(row["y_um"]))
+        entry = used.setdefault(row["instance"], {"place": place, "pins": {}})
+        if entry["place"] != place:
+            raise Failure(f"{path}: {row['instance']} is listed with two registers, cells or places")
+        if row["pin"] in entry["pins"]:
+            raise Failure(f"{path}: {row['instance']}/{row['pin']} is listed twice")
+        entry["pins"][row["pin"]] = row["net"]
+    if not used:
+        raise Failure(f"{path} lists no spare")
+    return used
+
+
+def plain(name):
+    return name.replace("\\", "") if name else name
 
 
 def section(text, name):
@@ -131,6 +167,7 @@ def main():
     parser.add_argument("--reach", type=float, default=20.0)
     parser.add_argument("--tie-fanout", type=int, default=16)
     parser.add_argument("--list")
+    parser.add_argument("--used")
     args = parser.parse_args()
     failures = []
     try:
@@ -140,6 +177,7 @@ def main():
             raise Failure(f"no cell LEF in {args.platform}/lef")
         cells = read_lef(lefs)
         dbu, components, nets, pins_of = read_def(args.def_file)
+        used = read_used(args.used) if args.used else {}
     except (Failure, OSError, ValueError) as error:
         print(f"FAIL spare: {error}")
         return 1
@@ -182,6 +220,23 @@ def main():
         if status != "FIXED":
             failures.append(f"kit: {name} is {status}, not FIXED")
 
+    # used spares where the fix put them
+    planned_net = {}
+    for name, entry in sorted(used.items()):
+        register, cell, x, y = entry["place"]
+        if name not in spares:
+            failures.append(f"used: {name} of {register} is not a spare of the block")
+            continue
+        master, _status, left, bottom, _orient = components[name]
+        if master != cell:
+            failures.append(f"used: {name} of {register} is {master}, planned {cell}")
+        if abs(left - x) > 0.0005 or abs(bottom - y) > 0.0005:
+            failures.append(f"used: {name} of {register} stands at {left:.3f} {bottom:.3f}, planned {x:.3f} {y:.3f}")
+        for pin, net in entry["pins"].items():
+            if pin not in cells[master][2]:
+                failures.append(f"used: {name} has no pin {pin}")
+            planned_net[(name, pin)] = net
+
     # ties and inputs
     tie_of = {}
     tie_load = {}
@@ -208,6 +263,8 @@ def main():
             if use in ("POWER", "GROUND") or direction != "INPUT":
                 continue
             net = pins_of.get((name, pin))
+            if (name, pin) in planned_net:
+                continue
             if kind == "flop" and pin == "CLK":
                 if net is None or not nets[net][1]:
                     failures.append(f"clock: {name}/CLK is on {net or 'no net'}, not a clock net")
@@ -231,6 +288,14 @@ def main():
                 failures.append(f"tie: {name}/{pin} is held by {tie} of another group")
         if kind == "flop":
             flops += 1
+    for (name, pin), planned_name in sorted(planned_net.items()):
+        if name not in spares or cells[spares[name][2]][2].get(pin, ("",))[0] != "INPUT":
+            continue
+        net = pins_of.get((name, pin))
+        if (name, pin) in tie_of:
+            failures.append(f"used: {name}/{pin} is still on its tie {tie_of[(name, pin)]}, planned {planned_name}")
+        elif plain(net) != plain(planned_name):
+            failures.append(f"used: {name}/{pin} is on {net or 'no net'}, planned {planned_name}")
 
     # outputs
     def chain_sinks(net, depth):
@@ -262,6 +327,10 @@ def main():
             if direction != "OUTPUT" or use in ("POWER", "GROUND"):
                 continue
             net = pins_of.get((name, pin))
+            if (name, pin) in planned_net:
+                if plain(net) != plain(planned_net[(name, pin)]):
+                    failures.append(f"used: {name}/{pin} drives {net or 'no net'}, planned {planned_net[(name, pin)]}")
+                continue
             if net is None:
                 continue
             if kind == "flop" and pin == "QN" and chain_sinks(net, 0):
@@ -273,7 +342,7 @@ def main():
     logic = []
     logic_names = []
     for name, (master, status, x, y, orient) in components.items():
-        if name in spares or PHYSICAL.match(master) or MACRO.match(master):
+        if name in spares and name not in used or PHYSICAL.match(master) or MACRO.match(master):
             continue
         if master not in cells:
             failures.append(f"reach: {name} has master {master}, which no cell LEF holds")
@@ -284,18 +353,35 @@ def main():
     points = numpy.array(logic)
     kinds = sorted(k for k in planned if k != "tie")
     print(f"spare inventory of {args.def_file}")
-    print(f"{len(groups)} groups, {len(spares)} spares, {len(logic)} logic cells")
-    print(f"{'kind':6s} {'master':24s} {'count':>5s} {'area um2':>9s} {'farthest um':>11s}  logic cell farthest")
+    if used:
+        print(f"{len(groups)} groups, {len(spares)} spares, {len(used)} used, "
+              f"{len(logic)} logic cells with the used spares")
+        print()
+        print(f"{'register':10s} {'kind':6s} {'instance':20s} {'cell':22s} {'x um':>8s} {'y um':>8s}  pins")
+        for name, entry in used.items():
+            register, cell, x, y = entry["place"]
+            kind = spares[name][1] if name in spares else "?"
+            connections = " ".join(f"{pin}={net}" for pin, net in entry["pins"].items())
+            print(f"{register:10s} {kind:6s} {name:20s} {cell:22s} {x:8.3f} {y:8.3f}  {connections}")
+        print()
+        print(f"reach of the free spares, with the logic cells over {args.reach:g} um, reported only")
+        print(f"{'kind':6s} {'master':24s} {'count':>5s} {'used':>4s} {'free':>4s} {'area um2':>9s} "
+              f"{'farthest um':>11s} {'over':>6s}  logic cell farthest")
+    else:
+        print(f"{len(groups)} groups, {len(spares)} spares, {len(logic)} logic cells")
+        print(f"{'kind':6s} {'master':24s} {'count':>5s} {'area um2':>9s} {'farthest um':>11s}  logic cell farthest")
     total_area = 0.0
     for kind in kinds + ["tie"]:
         names = [n for n, s in spares.items() if s[1] == kind]
+        free = [n for n in names if n not in used]
+        over = ""
         masters = sorted({spares[n][2] for n in names})
         area = sum(cells[spares[n][2]][0] * cells[spares[n][2]][1] for n in names)
         total_area += area
         farthest = ""
         where = ""
-        if kind != "tie" and names:
-            sites = numpy.array([(spares[n][4], spares[n][5]) for n in names])
+        if kind != "tie" and free:
+            sites = numpy.array([(spares[n][4], spares[n][5]) for n in free])
             nearest = numpy.full(len(points), numpy.inf)
             for start in range(0, len(sites), 64):
                 block = sites[start:start + 64]
@@ -305,11 +391,21 @@ def main():
             worst = int(nearest.argmax())
             farthest = f"{nearest[worst]:.2f}"
             where = f"{logic_names[worst]} at {points[worst][0]:.2f} {points[worst][1]:.2f}"
-            if nearest[worst] > args.reach:
+            over = str(int((nearest > args.reach).sum()))
+            if nearest[worst] > args.reach and not used:
                 failures.append(f"reach: {logic_names[worst]} is {nearest[worst]:.2f} um from the nearest "
                                 f"{kind}, over {args.reach:g}")
-        print(f"{kind:6s} {','.join(masters):24s} {len(names):5d} {area:9.2f} {farthest:>11s}  {where}")
-    print(f"all    {'':24s} {len(spares):5d} {total_area:9.2f}")
+        elif kind != "tie" and used:
+            farthest = "none free"
+        if used:
+            print(f"{kind:6s} {','.join(masters):24s} {len(names):5d} {len(names) - len(free):4d} {len(free):4d} "
+                  f"{area:9.2f} {farthest:>11s} {over:>6s}  {where}")
+        else:
+            print(f"{kind:6s} {','.join(masters):24s} {len(names):5d} {area:9.2f} {farthest:>11s}  {where}")
+    if used:
+        print(f"all    {'':24s} {len(spares):5d} {len(used):4d} {len(spares) - len(used):4d} {total_area:9.2f}")
+    else:
+        print(f"all    {'':24s} {len(spares):5d} {total_area:9.2f}")
     print(f"ties: {len(tie_load)}, largest fanout {max(tie_load.values()) if tie_load else 0} "
           f"(limit {args.tie_fanout}); spare flops {flops}")
 
@@ -317,13 +413,17 @@ def main():
         with open(args.list, "w", newline="") as handle:
             writer = csv.writer(handle)
             handle.write(f"# generated by scripts/spare_inventory.py from {os.path.basename(args.def_file)}\n")
-            writer.writerow(["instance", "cell", "kind", "group", "x_um", "y_um", "orient", "tie", "inputs_tied"])
+            header = ["instance", "cell", "kind", "group", "x_um", "y_um", "orient", "tie", "inputs_tied"]
+            writer.writerow(header + ["register"] if used else header)
             for name, (group, kind, master, status, x, y, orient) in sorted(spares.items()):
                 width, height, pins = cells[master]
                 tied = [p for p in sorted(pins) if (name, p) in tie_of]
                 ties = sorted({tie_of[(name, p)] for p in tied})
-                writer.writerow([name, master, kind, group, f"{x - width / 2:.3f}", f"{y - height / 2:.3f}", orient,
-                                 " ".join(ties) if kind != "tie" else "", " ".join(tied)])
+                row = [name, master, kind, group, f"{x - width / 2:.3f}", f"{y - height / 2:.3f}", orient,
+                       " ".join(ties) if kind != "tie" else "", " ".join(tied)]
+                if used:
+                    row.append(used[name]["place"][0] if name in used else "")
+                writer.writerow(row)
         print(f"spare list written to {args.list}")
 
     for failure in failures[:20]:
@@ -332,6 +432,10 @@ def main():
         print(f"FAIL spare: and {len(failures) - 20} more")
     if failures:
         return 1
+    if used:
+        print(f"PASS spare: {len(used)} used spares as planned; kit, ties, clock and outputs of the "
+              f"{len(spares) - len(used)} others")
+        return 0
     print("PASS spare: kit, ties, clock, outputs and reach")
     return 0
 
