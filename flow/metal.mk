@@ -39,7 +39,9 @@ METAL_MAKE = $(MAKE) --no-print-directory BUILD=$(METAL_BUILD) RTL_FILES="$(META
 	STALL_SRAM_GATES="u_*.u_sram_clock_gate.u_icg/ENA u_pairfifo.u_*_clock_gate.u_icg/ENA" \
 	FLOORPLAN_RULES="$(SPARE_FLOORPLAN_RULES)"
 
-metal-synth: $(METAL_SRC)/applied
+metal-synth: $(METAL_BUILD)/synth/nbe.v
+
+$(METAL_BUILD)/synth/nbe.v: $(METAL_SRC)/applied FORCE
 	@$(METAL_MAKE) synth
 
 # The layout: nets and spares found on the routed 1.5 block, the spares
@@ -53,7 +55,7 @@ METAL_CLOCK_LAYERS := M5-M7
 
 .PHONY: metal-plan metal-eco metal-layout
 
-$(STAMPS)/metal-plan: FORCE
+$(STAMPS)/metal-plan: $(SPARE_RESULTS)/6_final.gds FORCE
 	@scripts/stamp.sh $@ -- $(SPARE_RESULTS)/6_final.odb $(SPARE_RESULTS)/6_final.def flow/metal/find_taps.py \
 		scripts/eco_cones.py scripts/spare_inventory.py
 
@@ -100,3 +102,43 @@ $(METAL_RESULTS)/6_final.gds: $(METAL_RESULTS)/6_1_fill.odb
 	test -s $@
 
 metal-layout: $(METAL_RESULTS)/6_final.gds
+
+# The project's checks of 1.0, run on the 1.6 layout and netlists. The layout
+# is made only by the stages above, so the 1.0 rules take it as made.
+METAL_ON_LAYOUT = -o $(METAL_RESULTS)/6_final.gds
+METAL_CHECKS := clock-report path-report stall-slack sram-margin slvt-share check-routed reset-x picture-routed
+METAL_NETLIST_CHECKS := equiv scan-shift
+
+.PHONY: $(addprefix metal-,$(METAL_CHECKS) $(METAL_NETLIST_CHECKS))
+
+$(addprefix metal-,$(METAL_CHECKS)): metal-%: $(METAL_SRC)/applied $(METAL_RESULTS)/6_final.gds
+	@$(METAL_MAKE) $* $(METAL_ON_LAYOUT)
+
+$(addprefix metal-,$(METAL_NETLIST_CHECKS)): metal-%: $(METAL_SRC)/applied $(METAL_RESULTS)/6_final.gds
+	@$(METAL_MAKE) $* CHECK_DEF=$(METAL_RESULTS)/6_final.def -o $(METAL_RESULTS)/6_final.def \
+		-o $(METAL_BUILD)/synth/nbe.v
+
+# Views of release 1.6 by the rules of 1.0, in build/metal/handoff, with the
+# spare list (used and free) and the changed layers beside them
+METAL_HANDOFF := $(METAL_BUILD)/handoff
+
+.PHONY: metal-handoff-views metal-lef-check metal-power-sources metal-power-breakdown
+
+metal-handoff-views: $(METAL_SRC)/applied $(METAL_RESULTS)/6_final.gds
+	@$(METAL_MAKE) handoff-views RUN="$(RUN)" $(METAL_ON_LAYOUT)
+	@$(MAKE) --no-print-directory metal-inventory metal-layer-diff
+	cp $(METAL_BUILD)/inventory/spare_list.csv $(METAL_HANDOFF)/nbe_spares.csv
+	cp $(METAL_BUILD)/layers/layer_diff.txt $(METAL_HANDOFF)/nbe_changed_layers.txt
+
+# The 1.6 abstract must drop into the top in place of that of 1.5: the same
+# outline, pins and obstructions.
+metal-lef-check:
+	python3 $(REPO_DIR)/scripts/compare_lef.py $(SPARE_HANDOFF)/nbe.lef $(METAL_HANDOFF)/nbe.lef
+
+metal-power-sources: $(METAL_SRC)/applied
+	@$(METAL_MAKE) power-sources POWER_TOML=signoff/nbe_metal.toml $(METAL_ON_LAYOUT)
+
+metal-power-breakdown:
+	@$(MAKE) --no-print-directory power-breakdown POWER_SIGNOFF=$(BUILD)/signoff/nbe_metal \
+		POWER_LIMITS=signoff/nbe_metal.limits.toml
+include flow/metal/checks.mk

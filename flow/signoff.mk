@@ -1,8 +1,9 @@
-.PHONY: signoff signoff-base signoff-eco signoff-lp signoff-fast signoff-compact signoff-spare
+.PHONY: signoff signoff-base signoff-eco signoff-lp signoff-fast signoff-compact signoff-spare signoff-metal
 
 # Every release from a clean checkout: the 1.0 layout, the 1.1 ECO on it, the
-# 1.2, 1.3, 1.4 and 1.5 implementations, their hand-off views, the sign-off command with
-# each configuration and the project's own checks. Every item runs, whatever
+# 1.2, 1.3, 1.4 and 1.5 implementations, the 1.6 metal-only ECO on 1.5, their
+# hand-off views, the sign-off command with each configuration and the
+# project's own checks. Every item runs, whatever
 # failed before it. A level
 # is signed off only when the command prints SIGNOFF PASS and every project
 # check passes: SIGNOFF OPEN fails the item and lists the pending rows. The
@@ -34,6 +35,11 @@ SPARE_SIGNOFF_LOGS ?= $(SPARE_BUILD)/signoff-logs
 SPARE_SIGNOFF_CHECKS = spare-lef-check $(addprefix spare-,clock-report path-report stall-slack sram-margin \
 	slvt-share check-routed reset-x $(SPARE_NETLIST_CHECKS)) spare-same-synthesis spare-inventory \
 	spare-inventory-fault spare-clock-trunk-fault spare-power-breakdown
+METAL_SIGNOFF_OUT ?= $(BUILD)/signoff/nbe_metal
+METAL_SIGNOFF_LOGS ?= $(METAL_BUILD)/signoff-logs
+METAL_SIGNOFF_CHECKS = metal-lef-check $(addprefix metal-,clock-report path-report stall-slack sram-margin \
+	slvt-share check-routed reset-x $(METAL_NETLIST_CHECKS)) metal-inventory metal-inventory-fault metal-layer-diff \
+	metal-layer-diff-fault metal-cases-check metal-bench-fault metal-power-breakdown
 
 # items of one level: $(1) title, $(2) configuration, $(3) its output folder,
 # $(4) hand-off target, $(5) project checks, $(6) log folder
@@ -108,9 +114,14 @@ signoff-compact: $(COMPACT_RESULTS)/6_final.gds $(FAST_CASES)/generated
 signoff-spare: $(SPARE_RESULTS)/6_final.gds $(FAST_CASES)/generated
 	@$(call SIGNOFF_LEVEL,release 1.5,signoff/nbe_spare.toml,$(SPARE_SIGNOFF_OUT),spare-handoff-views,$(SPARE_SIGNOFF_CHECKS),$(SPARE_SIGNOFF_LOGS))
 
+# Release 1.6 is a metal-only ECO on the routed 1.5 block in build/metal,
+# whose abstract must equal that of 1.5, so it comes after signoff-spare.
+signoff-metal: $(METAL_RESULTS)/6_final.gds $(METAL_BUILD)/cases/generated $(METAL_BUILD)/synth/nbe.v
+	@$(call SIGNOFF_LEVEL,release 1.6,signoff/nbe_metal.toml,$(METAL_SIGNOFF_OUT),metal-handoff-views,$(METAL_SIGNOFF_CHECKS),$(METAL_SIGNOFF_LOGS))
+
 signoff: $(RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds $(ECO_CASES)/generated $(LP_RESULTS)/6_final.gds \
 		$(LP_CASES)/generated $(FAST_RESULTS)/6_final.gds $(FAST_CASES)/generated $(COMPACT_RESULTS)/6_final.gds \
-		$(SPARE_RESULTS)/6_final.gds
+		$(SPARE_RESULTS)/6_final.gds $(METAL_RESULTS)/6_final.gds $(METAL_BUILD)/cases/generated $(METAL_BUILD)/synth/nbe.v
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-base || status=1; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
@@ -118,4 +129,5 @@ signoff: $(RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds $(ECO_CASES)/generate
 	$(MAKE) --no-print-directory signoff-fast || status=1; \
 	$(MAKE) --no-print-directory signoff-compact || status=1; \
 	$(MAKE) --no-print-directory signoff-spare || status=1; \
+	$(MAKE) --no-print-directory signoff-metal || status=1; \
 	if [ $$status -eq 0 ]; then echo "signoff: signed off"; else echo "signoff: not signed off"; exit 1; fi

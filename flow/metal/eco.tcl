@@ -84,18 +84,13 @@ foreach line $lines {
   dict set touched $net_name 1
 }
 
-# the old wires of every touched net go, and the global router takes each up again
+# Every touched net had a pin joined or cut in the incremental session, so
+# the global router takes it up again; its old wires go.
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
-  }
-  set pins [$net getITerms]
-  if {[llength $pins]} {
-    set pin [lindex $pins 0]
-    $pin disconnect
-    $pin connect $net
   }
 }
 global_route -end_incremental
