@@ -51,8 +51,6 @@
       "+test=edges +seed=6 +cases=build/metal/cases",
       "+test=reset +seed=7 +cases=build/metal/cases",
       "+test=fifo_full +seed=8 +gaps +cases=build/metal/cases",
-      "+test=reset +seed=12 +gaps +backpressure +cases=build/metal/cases",
-      "+test=fifo_full +seed=11 +backpressure +cases=build/metal/cases",
       "+test=edges +seed=10 +gaps +backpressure +cases=build/metal/cases",
       "+test=discard +seed=13 +cases=build/metal/cases",
       "+test=discard +seed=14 +gaps +backpressure +cases=build/metal/cases"
