@@ -107,7 +107,7 @@ metal-layout: $(METAL_RESULTS)/6_final.gds
 # is made only by the stages above, so the 1.0 rules take it as made.
 METAL_ON_LAYOUT = -o $(METAL_RESULTS)/6_final.gds
 METAL_CHECKS := clock-report path-report stall-slack sram-margin slvt-share check-routed reset-x picture-routed
-METAL_NETLIST_CHECKS := equiv scan-shift
+METAL_NETLIST_CHECKS := scan-shift
 
 .PHONY: $(addprefix metal-,$(METAL_CHECKS) $(METAL_NETLIST_CHECKS))
 
@@ -117,6 +117,31 @@ $(addprefix metal-,$(METAL_CHECKS)): metal-%: $(METAL_SRC)/applied $(METAL_RESUL
 $(addprefix metal-,$(METAL_NETLIST_CHECKS)): metal-%: $(METAL_SRC)/applied $(METAL_RESULTS)/6_final.gds
 	@$(METAL_MAKE) $* CHECK_DEF=$(METAL_RESULTS)/6_final.def -o $(METAL_RESULTS)/6_final.def \
 		-o $(METAL_BUILD)/synth/nbe.v
+
+# The final netlist against the 1.6 RTL, with the synthesis run's stages as
+# hints. The fix's spare flops carry spare names, so the copy that is
+# compared names them as the RTL's registers, which lets the prover pair
+# them; the plan's list of spares gives the pairs.
+METAL_CHECK_DIR := $(METAL_BUILD)/checks
+METAL_EQUIV_ENV = RTL_FILES="$(METAL_RTL_FILES)" LIBS="$(SLOW_LIBS)" SYNTH_DIR=$(METAL_BUILD)/synth \
+	THREADS=$(CHECK_THREADS) WALL_S=$(EQUIV_WALL_S)
+
+.PHONY: metal-equiv metal-equiv-fault
+
+$(METAL_CHECK_DIR)/6_final_named.v: $(METAL_RESULTS)/6_final.gds $(METAL_BUILD)/synth/nbe.v flow/metal/name_registers.py
+	mkdir -p $(METAL_CHECK_DIR)
+	ODB=$(METAL_RESULTS)/6_final.odb NETLIST=$(METAL_CHECK_DIR)/6_final.v $(LAYOUT_RUN) $(REPO_DIR)/flow/write_netlist.tcl \
+		> $(METAL_CHECK_DIR)/netlist.log 2>&1 || { tail -20 $(METAL_CHECK_DIR)/netlist.log; exit 1; }
+	python3 flow/metal/name_registers.py $(METAL_CHECK_DIR)/6_final.v $(METAL_RESULTS)/metal_spares.csv \
+		$(METAL_BUILD)/synth/nbe.v $@
+
+metal-equiv: $(METAL_CHECK_DIR)/6_final_named.v
+	@$(METAL_EQUIV_ENV) $(EQUIV_SCRIPT) $< $(METAL_CHECK_DIR)/equiv equivalent
+
+# one AND gate in front of in_ready made an OR, which must be found
+metal-equiv-fault: $(METAL_CHECK_DIR)/6_final_named.v
+	python3 tests/faults/break_netlist.py gate $< $(METAL_CHECK_DIR)/gate_fault.v
+	@$(METAL_EQUIV_ENV) $(EQUIV_SCRIPT) $(METAL_CHECK_DIR)/gate_fault.v $(METAL_CHECK_DIR)/equiv_fault different
 
 # Views of release 1.6 by the rules of 1.0, in build/metal/handoff, with the
 # spare list (used and free) and the changed layers beside them

@@ -38,7 +38,8 @@ SPARE_SIGNOFF_CHECKS = spare-lef-check $(addprefix spare-,clock-report path-repo
 METAL_SIGNOFF_OUT ?= $(BUILD)/signoff/nbe_metal
 METAL_SIGNOFF_LOGS ?= $(METAL_BUILD)/signoff-logs
 METAL_SIGNOFF_CHECKS = metal-lef-check $(addprefix metal-,clock-report path-report stall-slack sram-margin \
-	slvt-share check-routed reset-x $(METAL_NETLIST_CHECKS)) metal-inventory metal-inventory-fault metal-layer-diff \
+	slvt-share check-routed reset-x equiv $(METAL_NETLIST_CHECKS)) metal-equiv-fault metal-inventory \
+	metal-inventory-fault metal-layer-diff \
 	metal-layer-diff-fault metal-cases-check metal-bench-fault metal-power-breakdown
 
 # items of one level: $(1) title, $(2) configuration, $(3) its output folder,
