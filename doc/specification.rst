@@ -1706,6 +1706,14 @@ paths start at the ``force_ready`` port. ``flow/metal/find_taps.py`` writes the 
 spares used, with every pin, net, the cell it joins and the distance, as
 ``metal_spares.csv`` beside the layout.
 
+The ECO (``flow/metal/eco.tcl``) routes the fix's wires on M2 to M4, below
+the clock layers (M5 to M7) where the trunk and the upper levels of the tree
+run, so that no new wire runs beside them. A net that only gains a load
+keeps its wires and takes a branch, so its old shapes on M5 to M7 stay; a
+tie net whose input was cut, and the port net, are routed anew, since their
+old wires still reach the pin that left them. The port's pin is on M5, so M5
+and V4 change there.
+
 Scan
 ----
 

@@ -50,8 +50,9 @@ $(METAL_BUILD)/synth/nbe.v: $(METAL_SRC)/applied FORCE
 METAL_PLAN := $(METAL_BUILD)/plan
 METAL_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(REPO_DIR)/$(SPARE_FLOW_CONFIG) WORK_HOME=$(METAL_BUILD)/flow NUM_CORES=$(THREADS)
-METAL_SIGNAL_LAYERS := M2-M7
+METAL_SIGNAL_LAYERS := M2-M4
 METAL_CLOCK_LAYERS := M5-M7
+METAL_KEEP_TAPPED ?= 1
 
 .PHONY: metal-plan metal-eco metal-layout
 
@@ -75,13 +76,13 @@ $(METAL_RESULTS)/metal_connections.txt: $(STAMPS)/metal-plan
 metal-plan: $(METAL_RESULTS)/metal_connections.txt
 
 $(STAMPS)/metal-eco: $(METAL_RESULTS)/metal_connections.txt FORCE
-	@scripts/stamp.sh $@ $(THREADS) -- $(METAL_RESULTS)/metal_connections.txt $(SPARE_RESULTS)/6_final.odb \
+	@scripts/stamp.sh $@ $(THREADS) $(METAL_SIGNAL_LAYERS) $(METAL_CLOCK_LAYERS) $(METAL_KEEP_TAPPED) -- $(METAL_RESULTS)/metal_connections.txt $(SPARE_RESULTS)/6_final.odb \
 		flow/metal/eco.tcl
 
 $(METAL_RESULTS)/6_1_fill.odb: $(STAMPS)/metal-eco
 	rm -f $(METAL_RESULTS)/6_* $(METAL_LOGS)/6_* $(METAL_REPORTS)/6_*
 	ODB=$(SPARE_RESULTS)/6_final.odb CONNECTIONS=$(METAL_RESULTS)/metal_connections.txt \
-		SIGNAL_LAYERS=$(METAL_SIGNAL_LAYERS) CLOCK_LAYERS=$(METAL_CLOCK_LAYERS) \
+		SIGNAL_LAYERS=$(METAL_SIGNAL_LAYERS) CLOCK_LAYERS=$(METAL_CLOCK_LAYERS) KEEP_TAPPED=$(METAL_KEEP_TAPPED) \
 		DRC_REPORT=$(METAL_REPORTS)/metal_eco_drc.rpt REPORT=$(METAL_REPORTS)/metal_eco.rpt OUT_ODB=$@.new \
 		$(LAYOUT_RUN) $(REPO_DIR)/flow/metal/eco.tcl > $(METAL_LOGS)/metal_eco.log 2>&1 || \
 		{ tail -30 $(METAL_LOGS)/metal_eco.log; exit 1; }
@@ -167,3 +168,14 @@ metal-power-breakdown:
 	@$(MAKE) --no-print-directory power-breakdown POWER_SIGNOFF=$(BUILD)/signoff/nbe_metal \
 		POWER_LIMITS=signoff/nbe_metal.limits.toml
 include flow/metal/checks.mk
+
+# Setup and hold of each of the fix's registers and of force_data[125] at
+# SS and FF, from the final parasitics, for the record
+.PHONY: metal-new-paths
+metal-new-paths:
+	@$(foreach corner,SS FF, \
+		CORNER=$(corner) LIBS="$(call corner_libs,$(corner))" PLATFORM_DIR=$(PLATFORM_DIR) ODB=$(METAL_RESULTS)/6_final.odb \
+		SPEF=$(METAL_RESULTS)/6_final.spef SDC=$(REPO_DIR)/$(FAST_SDC_DIR)/nbe_func.sdc SPARES=$(METAL_RESULTS)/metal_spares.csv \
+		$(LAYOUT_RUN) $(REPO_DIR)/flow/metal/new_paths.tcl > $(METAL_REPORTS)/new_paths_$(corner).log 2>&1 || \
+		{ grep "^FAIL" $(METAL_REPORTS)/new_paths_$(corner).log || tail -5 $(METAL_REPORTS)/new_paths_$(corner).log; exit 1; }; \
+		grep "^new paths" $(METAL_REPORTS)/new_paths_$(corner).log;)

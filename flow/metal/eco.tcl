@@ -34,6 +34,7 @@ foreach inst [$block getInsts] {
 # their inputs leave; every other spare keeps it.
 global_route -start_incremental
 set touched {}
+set tapped {}
 set spares {}
 foreach line $lines {
   lassign $line direction name pin net_name
@@ -79,17 +80,22 @@ foreach line $lines {
       }
     }
   }
+  if {$direction eq "input" && [$net getWire] ne "NULL" && ![string match "spare_*_tie_*" $net_name]} {
+    dict set tapped $net_name 1
+  }
   $net setDoNotTouch 0
   $iterm connect $net
   dict set touched $net_name 1
 }
 
 # Every touched net had a pin joined or cut in the incremental session, so
-# the global router takes it up again; its old wires go.
+# the global router takes it up again. A net that only gains a load keeps
+# its wires, and the router adds the branch; a tie net's wires go, since
+# they still reach the pin that left it.
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
+  if {$wire ne "NULL" && !($::env(KEEP_TAPPED) && [dict exists $tapped $name])} {
     odb::dbWire_destroy $wire
   }
 }
@@ -99,6 +105,7 @@ set violations [detailed_route_num_drvs]
 
 note "spares used: [dict size $spares]"
 note "nets touched: [dict size $touched] ([join [lsort [dict keys $touched]] { }])"
+note "nets that keep their wires and gain a branch: [expr {$::env(KEEP_TAPPED) ? [dict size $tapped] : 0}]"
 if {$violations != 0} {
   fail "the router left $violations violations, listed in $::env(DRC_REPORT)"
 }
