@@ -14,7 +14,7 @@ gds = "build/metal/flow/results/asap7/nbe/base/6_final.gds"
 [frozen]
 start = "build/spare/flow/results/asap7/nbe/base/6_final.def"
 keep = ["pins", "pin_order", "outline", "base_layers", "clock_tree"]
-reason = "release 1.6 is a metal-only change on the routed 1.5 block: its cells, their places and the fill, the clock tree with its sinks, the outline and the pins stay those of 1.5, and only wires and vias change"
+reason = "release 1.6 is a metal-only change on the routed 1.5 block: its cells, their places and the fill, the clock tree with its sinks, the outline and the pins stay those of 1.5, and only wires and vias change; the tie cell that held force_data[125] low stays in its place, on a net of its own with no load"
 
 [[goal]]
 figure = "cells_added"
@@ -32,12 +32,13 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# the plan's nets: 16 new outputs of the spare gates (the port among them),
-# 9 tapped nets of the logic, the 4 flops' scan nets that gain loads and the
-# 8 tie nets of the four groups
+# The plan's nets: 16 new outputs of the spare gates (the port among them),
+# 9 tapped nets of the logic, the 4 flops' scan nets that gain loads, the 8
+# tie nets of the four groups and the net that keeps the port's old tie,
+# and up to 2 neighbours that the router moves (run 28 moved 1).
 [[goal]]
 figure = "nets_rerouted"
-max = 37
+max = 40
 
 [[mode]]
 name = "func"

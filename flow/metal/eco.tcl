@@ -69,14 +69,18 @@ foreach line $lines {
     if {$old ne "NULL"} {
       fail "the output $name/$pin already drives [$old getName]"
     }
-    # a port held by a tie cell: the tie keeps its place and loses the net
+    # A port held by a tie cell: the tie keeps its place and moves to a net
+    # of its own with no load, so that it stays a connected cell.
     foreach driver [$net getITerms] {
       if {[$driver isOutputSignal]} {
         if {![string match "TIELO*" [[[$driver getInst] getMaster] getName]]} {
           fail "$net_name is driven by [[$driver getInst] getName]"
         }
-        note "port net $net_name: tie [[$driver getInst] getName] disconnected"
+        set held [odb::dbNet_create $block "[string map {[ _ ] {}} $net_name]_tie"]
+        $held setSigType SIGNAL
         $driver disconnect
+        $driver connect $held
+        note "port net $net_name: tie [[$driver getInst] getName] moved to net [$held getName]"
       }
     }
   }

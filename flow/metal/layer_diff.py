@@ -377,6 +377,7 @@ def main():
             pin_nets[pin] = name
     planned = {net for _direction, _instance, _pin, net in connections}
     planned.add("force_data[125]")
+    planned.add("force_data_125_tie")
     ties = set()
     for direction, instance, pin, _net in connections:
         if direction == "input" and (instance, pin) in pin_nets:
@@ -420,7 +421,7 @@ def main():
     others = sorted(name for name in changed if name not in planned)
     say()
     say(f"nets: {len(before.nets)} before, {len(after.nets)} after, {len(changed)} changed")
-    say(f"nets of the plan: {len(planned)} ({len(ties)} spare tie nets, the port net force_data[125] and the "
+    say(f"nets of the plan: {len(planned)} ({len(ties)} spare tie nets, the port net force_data[125], the net of its old tie and the "
         f"nets of the connection list), {len(plan_changed)} changed, {len(plan_same)} unchanged")
     for name in plan_changed:
         say(net_line(name))
