@@ -2050,3 +2050,11 @@ Changes
        (section Spare cells); a new implementation with the 1.4 floorplan
      - a functional fix found after the base layers are made is cheap only
        if the gates it needs already stand in the layout
+   * - 1.6
+     - bit 125 of word 1,023 of a drain reports a packet with an unknown
+       opcode discarded since the previous drain or reset, divided where the
+       drain stands in the stream (section Discard report); four registers
+       and 16 gates made from 1.5 spare cells in metal only, on the routed
+       1.5 block
+     - a packet with an unknown opcode left no trace, so a corrupted header
+       or a driver fault went unseen until the forces were wrong

@@ -69,6 +69,20 @@ nbe_lp,setup_slack_ns,0.030383
 nbe_lp,synth_cells,51280
 nbe_lp,timed_endpoints,47404
 nbe_lp,wire_length_um,554922
+nbe_metal,bench_cycles,11920
+nbe_metal,bench_sustained_pct,99.69
+nbe_metal,cell_area_um2,10259.6
+nbe_metal,core_area_um2,35984.1
+nbe_metal,die_area_um2,37665.9
+nbe_metal,excepted_endpoints,0
+nbe_metal,exceptions,2
+nbe_metal,hold_slack_ns,0.008849
+nbe_metal,period_ns,0.833
+nbe_metal,power_mw,73.952
+nbe_metal,setup_slack_ns,0.004826
+nbe_metal,synth_cells,53620
+nbe_metal,timed_endpoints,47586
+nbe_metal,wire_length_um,545993
 nbe_spare,bench_cycles,11920
 nbe_spare,bench_sustained_pct,99.69
 nbe_spare,cell_area_um2,10259.6
