@@ -329,6 +329,56 @@ SRAMs' typical-only views are estimates.
      - 0
      - 9,635, 9,695, 9,826, 9,925, 9,990, 10,260
      - "Runs 24 to 26: release 1.5, spare cells for metal-only ECOs"
+   * - 27
+     - 7256b0b
+     - 1.6 metal-only ECO on run 26's 1.5 block, routed M2 to M7 anew: SRAM margin check fails (flow's timer -0.001 ps)
+     - +4.8
+     - 0
+     - +8.8 (FF)
+     - ECO route, 0 violations
+     - 0 (partial sign-off: not run)
+     - 10,260
+     - "Runs 27 to 29: release 1.6, the discard report in metal only"
+   * - 27b
+     - 9d47369
+     - ECO variant, M2 to M4, touched nets routed anew: -0.001 ps in the flow's timer
+     - not signed off
+     - not signed off
+     - not signed off
+     - ECO route, 0 violations
+     - not run
+     - 10,260
+     - "Runs 27 to 29: release 1.6, the discard report in metal only"
+   * - 27c
+     - 9d47369
+     - ECO variant, M2 to M7, tapped nets keep their wires: -0.001 ps in the flow's timer
+     - not signed off
+     - not signed off
+     - not signed off
+     - ECO route, 0 violations
+     - not run
+     - 10,260
+     - "Runs 27 to 29: release 1.6, the discard report in metal only"
+   * - 27d
+     - 9d47369
+     - ECO variant, M2 to M5, tapped nets keep their wires: +0.000 ps in the flow's timer
+     - not signed off
+     - not signed off
+     - not signed off
+     - ECO route, 0 violations
+     - not run
+     - 10,260
+     - "Runs 27 to 29: release 1.6, the discard report in metal only"
+   * - 28
+     - 6662df7
+     - 1.6 ECO, M2 to M4, tapped nets keep their wires, the port's tie on its own net; signed off with --record
+     - +4.8
+     - 0
+     - +8.8 (FF)
+     - ECO route, 0 violations
+     - 0
+     - 10,260
+     - "Runs 27 to 29: release 1.6, the discard report in metal only"
 
 Runs 03 to 05 are estimated after the tree, with propagated clocks at SS and
 FF together. Runs 06 to 19 and 22 to 26 are sign-off's readings with extracted
@@ -364,3 +414,6 @@ outwards and the two bank channels.
 
 ``nbe_spare_routed.png`` shows run 24's 1.5 block, routed and filled, with
 each of its 86 spare groups framed in red.
+
+``nbe_metal_routed.png`` shows run 28's 1.6 block with the 20 spares of the
+fix in red and the nets that it routed again in yellow.
