@@ -381,7 +381,7 @@ SRAMs' typical-only views are estimates.
      - "Runs 27 to 29: release 1.6, the discard report in metal only"
 
 Runs 03 to 05 are estimated after the tree, with propagated clocks at SS and
-FF together. Runs 06 to 19 and 22 to 26 are sign-off's readings with extracted
+FF together. Runs 06 to 19 and 22 to 28 are sign-off's readings with extracted
 parasitics; the placed figures of runs 18, 20, 21 and 22 use ideal clocks
 and estimated wires. From run 20 the overflow counts gcell edges over the
 global router's derated capacity; in runs 20 to 23 every such edge still
