@@ -2111,3 +2111,11 @@ with branches taken from the nearest pin, and no route was tried. Mode
 of the four spare flops were not retimed. The functions were checked on
 random states of the 1.5 netlist, which cannot show ``drain_start`` set,
 and the cases were followed by hand in the RTL.
+
+The plan was changed as M1 and M10 propose before the ECO ran (commit
+0644e1d): ``head_discarded`` loads with the output register, in group 010,
+the finder checks the load value and the load enable, and the
+specification and the interface name bit 125. M9's checks were then made
+on the layout: the final netlist was proved equal to the 1.6 RTL, the
+bench with its held-word segments passed on the RTL and, through the
+sign-off's gate simulation, on the netlists (run record "Runs 27 to 29").
