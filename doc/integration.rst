@@ -939,7 +939,9 @@ What a top sees change:
 * Timing at the ports, power, drop and clock arrivals are those of 1.5
   within the figures given in the record.
 
-``make metal-handoff-views`` writes the views of 1.6 by the rules of
+Release 1.6 is commit 1da8101; run 29, ``make signoff`` from a clean
+checkout of it, built the final layout of run 28 byte for byte and signed
+it off, and its views are release 1.6's. ``make metal-handoff-views`` writes the views of 1.6 by the rules of
 section Hand-off views into ``build/metal/handoff``, with the spare list
 ``nbe_spares.csv`` (used spares with their register and connections, and
 the free ones) and the changed layers ``nbe_changed_layers.txt``, both

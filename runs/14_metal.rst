@@ -255,5 +255,32 @@ plan's nets in yellow (``make metal-picture``).
 Run 29
 ------
 
-``make signoff`` from a clean checkout of commit 1da8101, which builds all
-seven releases.
+``make signoff`` from a clean checkout of commit 1da8101, beside the locked
+limits, on eight threads, took 135 minutes. It rebuilt all seven releases
+with final DEFs byte-identical to run 26's for 1.0 to 1.5 (d7563705...,
+78ae8914..., 08c437c4..., 1601b1c7..., 8c2d6d5d..., 119666fb...) and to
+run 28's for 1.6 (c6fe4f10...), and signed off every level:
+
+.. code-block:: text
+
+   SIGNOFF PASS nbe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS nbe_eco: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS nbe_lp: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS nbe_fast: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS nbe_compact: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS nbe_spare: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS nbe_metal: 31 passed; not applicable: antenna, rebuilt, levels
+   release 1.6: 20 passed, 0 failed
+   signoff: signed off
+
+The project's checks passed 13, 14, 18, 18, 14, 17 and 20 of as many. The
+1.6 record check found each of run 28's 14 recorded figures again. The
+views of 1.6 were written again on run 29's build with its run number
+(``make metal-handoff-views RUN=29``), and ``make metal-lef-check`` passes
+on them.
+
+``signoff run signoff/nbe_metal.toml --release``, once on run 29's build:
+"SIGNOFF PASS nbe_metal: 31 passed; not applicable: antenna, rebuilt,
+levels". At the release bars the control mutants are 17 of 20 (survivors
+91, 92 and 95, which only the rule checks' extra bench catches) and the
+mutants 28 of 30 (survivors 4 and 16), as in 1.4 and 1.5.

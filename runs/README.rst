@@ -379,6 +379,16 @@ SRAMs' typical-only views are estimates.
      - 0
      - 10,260
      - "Runs 27 to 29: release 1.6, the discard report in metal only"
+   * - 29
+     - 1da8101
+     - make signoff, clean checkout, all seven signed off: release 1.6
+     - +24.1 (1.0), +19.3 (1.1), +30.4 (1.2), +15.8 (1.3), +27.4 (1.4), +4.8 (1.5), +4.8 (1.6)
+     - 0
+     - +9.9, +9.9, +10.0, +10.0, +8.7, +8.8, +8.8 (FF)
+     - as run 26; 1.6 an ECO route with 0 violations
+     - 0
+     - 9,635, 9,695, 9,826, 9,925, 9,990, 10,260, 10,260
+     - "Runs 27 to 29: release 1.6, the discard report in metal only"
 
 Runs 03 to 05 are estimated after the tree, with propagated clocks at SS and
 FF together. Runs 06 to 19 and 22 to 28 are sign-off's readings with extracted
