@@ -1714,6 +1714,210 @@ tie net whose input was cut, and the port net, are routed anew, since their
 old wires still reach the pin that left them. The port's pin is on M5, so M5
 and V4 change there.
 
+Base layout of release 1.7
+--------------------------
+
+Release 1.7 is the 1.6 function implemented anew, as the base layout on
+which the next metal-only fixes are made. Its RTL is the 1.6 RTL (the 1.3
+sources with the discard report), synthesised anew with the 1.5 settings;
+the outline, pins, pin order and port layers are those of 1.4 to 1.6, so
+the abstract drops into the top in place of 1.6's. This section plans the
+layout from the causes that the 1.5 and 1.6 records name, before any 1.7
+layout is made. Each figure below is from the routed 1.5 block (run 24,
+equal to run 26's and the base of run 28) unless it names another run.
+
+Spare flop clocks
+~~~~~~~~~~~~~~~~~
+
+In 1.5 the 86 spare flops took ``clk`` before the tree was built. The tree
+builder counted them with the 4,998 sinks under ``clk_trunk_1`` (5,084) and
+split that net into four branches for two: 5,843 flops stood at depth 8
+against 2,128 in 1.4, and 57 at depth 9. Mean arrival at SS rose from 239.7
+to 253.7 ps, the late spread from 29.7 to 48.0 ps, and skew from 62.3 to
+78.0 ps; without the spare flops the 1.5 tree still shows 76.4 ps, so the
+cost is the shape of the tree, not the flops' own arrivals.
+
+In 1.7 the spare flops are kept out of the tree builder's sink count and
+joined after it: the spares are made after global placement as in 1.5 with
+their clock pins left open, and after the tree is built each spare flop's
+clock pin is joined to the nearest leaf net of the ungated tree (a net
+driven by a tree buffer whose sinks are flops, reached from ``clk`` through
+buffers only), at most two spare flops a leaf. This is done before the
+repair that follows the tree, so hold and setup of the spares' own paths
+(their scan paths) are repaired with everything else and the tree's report
+includes them. ``flow/respin/spare_clocks.tcl`` does it and stops when a
+spare flop is left with no leaf.
+
+The other choice, the clock pin tied and the flop off the chains, was
+weighed and not taken:
+
+- Masks of the next fix. A joined flop needs only the fix's signal wires
+  (M2 to M4 in the 1.6 way). A tied flop needs its tie cut and a wire from
+  a leaf net to the clock pin: the tree's nets change, on the clock layers,
+  which a metal fix keeps frozen (``clock_tree`` in the 1.6 sign-off).
+- Timing of the next fix. A joined flop's clock arrival is that of its leaf
+  and is in the base's parasitics; a fix can be timed before it is drawn,
+  as the 1.6 trials were. A tied flop's arrival depends on a clock wire
+  that the fix draws, and the leaf it loads shifts every sink of that leaf.
+- Scan. A joined flop stays on its chain, so the chains shift through it
+  and a used spare keeps its scan path (the 1.6 fix kept its four); the
+  chains stay balanced within one flop. A tied flop off the chain is not
+  tested by shift and changes the chains' lengths when used.
+- Tie fanout. Joined flops tie only D, as in 1.5; tied clocks would add one
+  tie input a flop.
+
+The leaf load grows by one or two flop clock pins and the wire to them. The
+nearest leaf buffer is within a few um of any row point in the ungated
+regions; where a spare's group stands in a gated region (the lanes, the
+cluster buffer) its nearest ungated leaf may be farther, and the report of
+``spare_clocks.tcl`` lists each flop's leaf and distance.
+
+Input-port hold buffers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Hold buffers ending at ``u_inbound`` flops went from 1,098 (1.4) to 2,293
+(1.5): ``tail_data`` 682 to 1,337 and ``head_data`` 401 to 941 (report
+``make spare-tree-compare``). Both registers load ``in_data``, whose
+minimum input delay is 0 ps: each bit's path from the port must be at least
+the capture clock's arrival at FF plus the flop's hold time and the flow's
+10 ps margin, less the input buffer and wire. The chains are of BUFx2 and
+BUFx4 (4,407 and 2,498 of the 6,905 hold buffers). In 1.5 the FIFO's
+registers moved into the latest branches (``clkbuf_2_2`` and ``clkbuf_2_3``
+of ``clk_trunk_1``, late mean 255.2 and 259.3 ps at SS, against 241.5 ps
+for their 1.4 branch), so every bit needed about 20 ps more delay.
+
+The fix from that cause is the tree above: with the spare flops out of the
+count the ungated tree returns to the 1.4 depth, and the FIFO's registers to
+a branch of the 1.4 lateness. The count it should leave is that of 1.4:
+about 1,100 at ``u_inbound`` and 5,379 in all, plus the spares' own scan
+paths (about 20 in 1.5, one a spare flop). Two further fixes were weighed
+for the 1.4 count itself and are not planned: an earlier branch for the
+FIFO's 1,024 registers would have to stay inside the 80 ps skew limit, and
+the tree builder does not set a branch's latency; and the kit's hold cells
+(HB1xp67 to HB4xp67) would take one cell a bit where a chain takes two,
+but they are in the platform's list of cells not to use, and 1.0 to 1.6
+were repaired without them.
+
+Channel traffic
+~~~~~~~~~~~~~~~
+
+The 1.5 global route ended with 25 gcell edges one track over the derated
+capacity (18 on M6, 4 on M4, 3 on M2): 17 at ``u_jacc1``'s pin edge (x 95
+to 97.5 um, y 54 to 86 um, the tightest window at the channel's mouth, x
+93.5 to 95.8, y 84.4 to 86.6), 5 at the east channel's mouth, 1 at the west
+channel's mouth and 2 round the pair FIFO. Between the two bank channels
+stand the bodies of ``u_jacc1`` and ``u_jacc2`` (37.4 um), which block M1
+to M4, so a route from one channel to the other below the band crosses
+them on M6, the only horizontal layer left there, or climbs to the band.
+
+Counted on the 1.5 route guides, 397 nets have guides in both channels
+below the band, and 218 of them run on M6 over the inner pair. By their
+ends, traced through buffers:
+
+- the drain read (``fetch_word``, the four banks' read data into the
+  force word): the first level of the mux takes two banks of one channel,
+  and 35 of the 117 such cells for the east pair stand in the west channel,
+  so those bits cross twice; the read data of ``u_jacc2`` and ``u_jacc3``
+  to the west's second level crosses once a bit;
+- the write data of both tables (``u_table0`` and ``u_table1`` take the
+  same words), and ``k_excl`` to both lanes' exclusion copies;
+- scatter control (bank enables, the queue, clock-gate enables) and the
+  buffer trees that repair built on nets with loads in both channels.
+
+The channels cannot be widened inside the 1.4 outline: the six 84 um macros
+of the south row and the two edge gaps (the tables' clock-gate slots)
+leave 16.15 um to each channel, the floor of the 1.4 rule. The fixes, in
+the order they are tried, each judged at global route before the next:
+
+1. The 1.7 base: spare flops out of the tree (above), and the spare
+   keep-out windows of 1.5. The tree's changed routes on M5 to M7 change the
+   channel's use of M6.
+2. The drain read's first-level muxes beside their banks: after global
+   placement, a cell whose inputs are two banks' read data of one channel
+   and which stands in the other channel moves to the middle of its input
+   pins, before legalisation (``flow/respin/bank_muxes.tcl``). Each bit of
+   the remote pair then crosses once.
+3. A soft blockage strip over the top of ``u_jacc1``'s pin edge window, so
+   that placement leaves the M2 to M4 of the channel's mouth to the routes
+   that climb to M6 there.
+
+An attempt that does not lower the count is dropped, with its figures in
+the record. Macro places change only if a fix needs it; the three above do
+not move a macro.
+
+Repair margins
+~~~~~~~~~~~~~~
+
+The 1.5 repair stopped at +0.000 ps by the flow's timer at the scatter's
+read-add-write path, with +4.8 ps at sign-off, since every repair stage
+aimed at zero. 1.7 gives the stages a setup margin: 20 ps to the repair
+after placement, after the tree and after global route
+(``SETUP_SLACK_MARGIN``), so that the flow's timer leaves at least +10 ps
+after routing. The post-route ECO of 1.3 to 1.6 read the 1.0 constraints
+(1.0 ns, ``constraints/nbe_func.sdc``) and so found nothing to repair at
+833 ps; the 1.7 ECO reads the 1.3 constraints it is signed off with and
+repairs setup to a 10 ps margin. The hold margin stays 10 ps in the flow
+and 0 ps in the ECO.
+
+The flow's extraction (OpenRCX with the platform's rules) and the
+sign-off's own gave +0.000 and +4.8 ps on the same 1.5 path: the sign-off
+reads that path 4.8 ps better. With the flow at +10 ps or better, both
+figures are positive; the 1.7 record gives both on the same worst paths at
+SS.
+
+Spares of 1.7
+~~~~~~~~~~~~~
+
+The 1.6 fix took 20 spares of four groups (080, 061, 043, 010): a flop
+from each, three AO21, two AND2, five NOR2, four inverters, a NAND2 and an
+OA21 (``metal_spares.csv``). A register of a fix takes a flop and its load or
+hold gate (AO21 or AND2) from one group, so after it the flop, AO21 and
+AND2 of that group are gone, and the 1.6 inventory found 21.1 to 23.6 um
+to the next free AO21, AND2 and flop near groups 010 and 080. The 1.7 kit
+holds two flops, two AO21 and two AND2 a group, the other kinds as in 1.5
+(20 cells and their ties a group), so that one register's fix leaves a
+spare of every kind in its own group. Groups, lattice, keep-outs and ties
+are those of 1.5 (18 um lattice, at most 16 inputs a tie). With every spare
+free in a new base, the farthest logic cell from a spare of each kind
+should stay under 20 um, as in 1.5 (17.95 to 19.22 um); ``make
+respin-inventory`` measures it. The 1.6 logic is now RTL, so no 1.7 spare
+is used.
+
+What the plan expects
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - 1.4 (run 22)
+     - 1.5 (run 24)
+     - 1.7 aim
+   * - skew at SS
+     - 62.4 ps
+     - 78.0 ps
+     - at most 62.4 ps
+   * - insertion at SS, latest
+     - 252.9 ps
+     - 278.6 ps
+     - at most 252.9 ps
+   * - hold buffers
+     - 5,379
+     - 6,905
+     - at most 5,379 and the spares' own
+   * - setup at SS, sign-off / flow
+     - +27.4 ps / not read
+     - +4.8 / +0.000 ps
+     - at least +20 / +10 ps
+   * - gcell edges over derated capacity
+     - 15
+     - 25
+     - none
+   * - router violations
+     - 0
+     - 0
+     - 0
+
 Scan
 ----
 
@@ -2058,3 +2262,14 @@ Changes
        1.5 block
      - a packet with an unknown opcode left no trace, so a corrupted header
        or a driver fault went unseen until the forces were wrong
+   * - 1.7
+     - the 1.6 function and RTL implemented anew as the next base layout,
+       with the 1.4 outline, pins and pin order (section Base layout of
+       release 1.7): spare flops joined to leaf nets after the tree is
+       built, two flops, two AO21 and two AND2 in each spare group, setup
+       margins in every repair stage, the post-route ECO on the 1.3
+       constraints, and the channel fixes that the plan orders
+     - the 1.5 spare flops deepened the tree (skew 78.0 ps, 1,526 more hold
+       buffers), setup rested on +0.000 ps by the flow's timer, and the
+       global route left gcell edges over capacity between the bank
+       channels
