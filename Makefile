@@ -360,6 +360,7 @@ include flow/fast.mk
 include flow/compact.mk
 include flow/spare.mk
 include flow/metal.mk
+include flow/respin.mk
 include eco/metal/bench.mk
 include scripts/area_budget.mk
 include lp/bench.mk

@@ -3,9 +3,13 @@
 # the platform's fill and decap cells in each threshold voltage, as the fill step places them
 ECO_FILL_CELLS = $(foreach vt,L R SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10, \
 	$(cell)_ASAP7_75t_$(vt)))
+# Releases 1.0 to 1.6 repair on the 1.0 constraints with no setup margin;
+# release 1.7 passes the constraints it is signed off with, and a margin.
+ECO_SDC_DIR ?= constraints
+ECO_SETUP_MARGIN ?= 0
 ECO_ENV = LIBS_SS="$(call corner_libs,SS)" LIBS_FF="$(call corner_libs,FF)" RCX_RULES=$(RCX_RULES) \
-	SDC_FUNC=$(REPO_DIR)/constraints/nbe_func.sdc SDC_SHIFT=$(REPO_DIR)/constraints/nbe_shift.sdc \
-	FILL_CELLS="$(strip $(ECO_FILL_CELLS))"
+	SDC_FUNC=$(REPO_DIR)/$(ECO_SDC_DIR)/nbe_func.sdc SDC_SHIFT=$(REPO_DIR)/$(ECO_SDC_DIR)/nbe_shift.sdc \
+	SETUP_MARGIN=$(ECO_SETUP_MARGIN) FILL_CELLS="$(strip $(ECO_FILL_CELLS))"
 
 # ECO of a routed database $(1): outputs $(2).odb, .def and .spef, reports $(3).rpt and $(3)_drc.rpt, log $(4)
 RUN_ECO = $(ECO_ENV) ODB=$(1) OUT_ODB=$(2).odb OUT_DEF=$(2).def SPEF=$(2).spef REPORT=$(3).rpt \
@@ -14,8 +18,8 @@ SHOW_ECO = grep -v '^\(added\|removed\|resized\|moved\) ' $(1)
 
 # post-route ECO: repairs what violates at SS and FF in both modes
 $(STAMPS)/eco: $(RESULTS)/5_route.def FORCE
-	@scripts/stamp.sh $@ $(THREADS) -- $(RESULTS)/5_route.def flow/eco.tcl flow/eco.mk \
-		constraints/nbe_func.sdc constraints/nbe_shift.sdc
+	@scripts/stamp.sh $@ $(THREADS) $(ECO_SETUP_MARGIN) -- $(RESULTS)/5_route.def flow/eco.tcl flow/eco.mk \
+		$(ECO_SDC_DIR)/nbe_func.sdc $(ECO_SDC_DIR)/nbe_shift.sdc
 
 $(RESULTS)/5_4_eco.def: $(STAMPS)/eco
 	rm -f $(RESULTS)/5_4_* $(LOGS)/5_4_* $(REPORTS)/5_4_*

@@ -40,13 +40,18 @@ proc read_parasitics {} {
   }
 }
 
+# Release 1.7 repairs setup to a margin (ps), and counts an end under it as
+# failing; hold is repaired to zero in every release.
+set ::setup_margin [expr {[info exists ::env(SETUP_MARGIN)] ? $::env(SETUP_MARGIN) : 0}]
+
 # violating endpoints of a scene, with their slack in ps
 proc failing_ends {scene kind} {
   set ends {}
-  foreach path [find_timing_paths -path_delay $kind -scenes $scene -slack_max 0 -group_path_count 1000000 \
-      -endpoint_path_count 1] {
+  set floor [expr {$kind eq "max" ? $::setup_margin : 0}]
+  foreach path [find_timing_paths -path_delay $kind -scenes $scene -slack_max [expr {$floor * 1e-12}] \
+      -group_path_count 1000000 -endpoint_path_count 1] {
     set slack [expr {[$path slack] * 1e12}]
-    if {$slack < 0} {
+    if {$slack < $floor} {
       dict set ends [get_full_name [$path pin]] $slack
     }
   }
@@ -157,7 +162,7 @@ if {[tcl::mathop::+ {*}[dict values $before]] == 0} {
         repair_design
       }
       if {$setup} {
-        repair_timing -setup -setup_margin 0
+        repair_timing -setup -setup_margin $::setup_margin
       }
       if {$hold} {
         repair_timing -hold -hold_margin 0

@@ -36,6 +36,14 @@ set ::spare_kit {
   buf   BUFx4_ASAP7_75t_L   1
   flop  SDFHx1_ASAP7_75t_L  1
 }
+# release 1.7 gives a group more of the kinds that a register's fix takes
+if {[info exists ::env(NBE_SPARE_KIT_FILE)]} {
+  source $::env(NBE_SPARE_KIT_FILE)
+}
+# Release 1.7 leaves the flops' clock pins open here, so that the tree
+# builder does not count them; flow/respin/spare_clocks.tcl joins each to a
+# leaf net once the tree is built.
+set ::spare_clock_open [expr {[info exists ::env(NBE_SPARE_CLOCK_OPEN)] && $::env(NBE_SPARE_CLOCK_OPEN)}]
 set ::spare_tie_master TIELOx1_ASAP7_75t_L
 set ::spare_tie_fanout [expr {[info exists ::env(NBE_SPARE_TIE_FANOUT)] ? $::env(NBE_SPARE_TIE_FANOUT) : 16}]
 set ::spare_flop_inputs {D}
@@ -264,7 +272,9 @@ proc spare_group {tx ty window} {
       lappend cells $inst
       lappend tied {*}[spare_tied_inputs $inst $kind]
       if {$kind eq "flop"} {
-        [$inst findITerm CLK] connect $::spare_clock
+        if {!$::spare_clock_open} {
+          [$inst findITerm CLK] connect $::spare_clock
+        }
         [$inst findITerm SE] connect $::spare_scan_enable
       }
     }
