@@ -2119,3 +2119,236 @@ specification and the interface name bit 125. M9's checks were then made
 on the layout: the final netlist was proved equal to the 1.6 RTL, the
 bench with its held-word segments passed on the RTL and, through the
 sign-off's gate simulation, on the netlists (run record "Runs 27 to 29").
+
+Release 1.7 base layout
+-----------------------
+
+The specification's section Base layout of release 1.7 (commit 9256946)
+was read against the routed 1.5 block and the draft 1.7 flow files in the
+working tree (``flow/respin/config.mk``, ``spare_clocks.tcl``,
+``clock_finish.tcl``, ``flow/spare/spares.tcl``). The clock network was
+dumped from ``6_final.odb`` and ``4_cts.odb`` of 1.5 and ``6_final.odb`` of
+1.4 by walking from ``clk`` through buffers and clock gates, and the 86
+spare flops of 1.5 were matched to the leaves of the 1.4 and 1.5 trees by
+Manhattan distance, with and without the limit of two a leaf (nearest
+pairs taken first). The tree comparison
+(``build/spare/tree``: ``compare.txt``, ``sinks_*.txt``, ``hold_*.txt``),
+the hold buffers by master in both final DEFs, the global-route logs and
+congestion reports of both releases, the scratch scripts of the plan
+(``guides.py``, ``cross.py``, ``mux.py``) and its two scratch global routes
+(``base``, ``nom6``) were read, and ``guides.py`` was run again on the 1.5
+route guides. The committed ``flow/eco.mk`` and ``flow/eco.tcl``, both
+``nbe_func.sdc`` files, the repair procedure in the flow's
+``util.tcl``, the platform's list of cells not to use and
+``scripts/spare_inventory.py`` were read. The 1.5 build was being rebuilt
+while this review ran, so ``5_1_grt.def`` and ``5_4_eco.rpt`` could not be
+read and ``mux.py`` was not run again. No 1.7 layout, timing session or
+extraction was run.
+
+The plan's reading of the 1.5 tree and of the input-port hold chains is
+confirmed, and the ECO's constraints are as the plan says. The spare flop
+clocks cannot be joined as planned. Every flop but 333 stands behind one of
+397 clock gates, so the ungated tree has only 38 leaves with a flop in 1.4,
+which is room for 76 spare flops at two a leaf, while the 1.7 kit makes 172.
+Those that do find a leaf are far from it, up to 187 um in the 1.4 tree
+(B1, B2). The channel figures are reproduced, but the count that the fixes
+are judged on is below the spread of the global route itself, and fix 3
+repeats the blockage of run 21a (B9, B11). The spare kit count is wrong in
+the plan (B14). The plan must change at B1, B2 and B14 before the first
+layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 28 22 18
+
+   * - id
+     - hazard and case
+     - seen
+     - verdict and fix
+     - run or check
+   * - B1
+     - Room on the ungated leaves. ``spare_clocks.tcl`` takes as a leaf a
+       net reached from ``clk`` through buffers alone that loads a flop's
+       clock pin, at most two spare flops a leaf, and stops when a flop
+       finds no room.
+     - 1.5 final tree: 71 such nets, 20 of them with spare flops alone,
+       and 51 with the 333 logic flops that no gate covers. The other
+       10,605 flops stand behind 397 gates (the two lanes' 2,202 each,
+       ``u_sequencer`` 309, ``u_scatter`` 240 and the synthesised gates of
+       about 15 flops). 1.4 final tree: 38 leaves, the same 333 flops, 241
+       of them at x 80 to 120 um. At two a leaf the 1.4 tree holds 76
+       flops, so 10 of the 1.5 spares find no room, and the 1.7 kit (B14)
+       makes 172.
+     - Fault, major. The join stops on every tree of the 1.4 shape.
+       Proposed fix: the spare flops get a clock net of their own, driven
+       beside the trunk and built by the tree builder after the main tree
+       with the main tree's latency as target, so the main count stays
+       that of 1.4. If the join is kept, leaves must include the ungated
+       nets that drive clock gates (69 in 1.4, 265 gate pins), with a
+       distance limit.
+     - 1.7 tree report: ungated leaves, spare flops a leaf, flops left
+       without a leaf (0)
+   * - B2
+     - Distance from a spare flop to its leaf, and the wire that the join
+       adds after the tree builder has repaired its clock nets (the post-
+       tree hook runs after it).
+     - Nearest 1.4 leaf buffer for the 86 spares of 1.5: median 23.3 um,
+       maximum 78.9 um, 50 over 20 um, 20 over 40 um. With two a leaf, nearest
+       pairs first: median 27.7 um, maximum 187.1 um, 32 over 40 um, the
+       far ones in the lanes' regions sent to leaves at x 81 to 92 um, y
+       111 to 148 um. At the platform's mean wire (32.3 ohm and 0.173 fF
+       a micron) 187 um is 6.0 kohm and 32 fF, about 98 ps of wire delay,
+       on a leaf of 5 to 19 sinks. With the gate-driving nets allowed (B1)
+       the median falls to 10.6 um and the maximum to 108 um.
+     - Fault, major. The join adds unbuffered clock wires of tens of
+       microns and shifts every sink of the leaf. Proposed fix: the fix of
+       B1. A join that is kept must be limited to about 10 um from a leaf
+       pin, or the net repaired for slew after it.
+     - 1.7 tree report: skew at SS, largest spare distance, slew at the
+       spare clock pins
+   * - B3
+     - Scan shift hold on a spare's chain hop. A spare joins its chain
+       ahead of the nearest flop, which is almost always behind a gate.
+     - 1.5 at SS: spare flops late mean 240.7 ps, logic flops 253.8 ps.
+       About 20 hold buffers ended at spare flops. A spare on a far leaf
+       arrives later than its neighbours instead, so the hop from the
+       previous flop needs delay.
+     - No fault. The join is made before the repair that follows the tree,
+       so the hops are repaired with the rest.
+     - 1.7 hold at FF, mode ``shift``: worst spare hop, hold buffers at
+       spare SI pins
+   * - B4
+     - Open spare clock pins from global placement to the tree, and the
+       flop left unclocked.
+     - The placement repair (setup only) should see the spares' SI and QN
+       paths as unclocked and leave them, and the tree builder should not
+       count them. Neither was run. ``spare_inventory.py`` checks "every flop's
+       clock is on a clock net" on ``6_final.def`` only, and a gated net
+       passes it. Whether the timer reports an unclocked flop as an error was
+       not checked.
+     - Weakness. The inventory should also check that every spare clock is
+       on an ungated net and give the distance. Unconstrained endpoints were
+       not counted in 1.5.
+     - ``make respin-inventory``. The timer's unclocked-flop list at SS after
+       the tree must be empty
+   * - B5
+     - A later metal fix with the tree frozen.
+     - A joined flop's clock is in the base and its parasitics. A fix moves
+       only M2 to M4, as in 1.6.
+     - No fault. The plan's reasons hold for either way of clocking the
+       spares in B1.
+     - 1.7 sign-off: spare clock nets inside the frozen clock list
+   * - B6
+     - Cause of the extra input-port hold buffers.
+     - From ``sinks_*.txt``: ``tail_data`` late mean 241.8 to 259.6 ps and
+       early mean 205.2 to 221.4 ps at SS, ``head_data`` 242.2 to 261.1 ps.
+       Hold buffers a bit rose from 1.33 to 2.61 (``tail_data``) and 0.78
+       to 1.84 (``head_data``). 1.4 branch ``clkbuf_leaf_0_clk_trunk_1``
+       (428 of 512 bits), 1.5 ``clkbuf_2_2`` and ``clkbuf_2_3`` (285 and
+       227). Totals 5,379 and 6,905 agree with the DEFs.
+     - Confirmed. The shift is 16 to 18 ps at SS, close to the plan's 20 ps.
+     - ``compare.txt`` and ``sinks_*.txt`` read
+   * - B7
+     - The aim of about 1,100 hold buffers at ``u_inbound`` and 5,379 in
+       all.
+     - The aim assumes the tree builder makes the 1.4 shape again. It split
+       ``clk_trunk_1`` at 5,084 sinks and not at 4,998, and the 1.6 RTL adds
+       registers under it, so the split is not shown to return. 1.5 placed
+       4,596 hold buffers after the tree and 2,284 after global route.
+     - Weakness. The aim should be the FIFO registers' arrival (late mean
+       at most 242 ps at SS) and the depth table, with the count following.
+     - 1.7 tree report: sinks under ``clk_trunk_1``, depth table, FIFO
+       late mean; hold buffers at ``u_inbound``
+   * - B8
+     - The hold cells, and fewer cells in a chain.
+     - The platform's list of cells not to use has ``*xp*``, which covers
+       HB1xp67 to HB4xp67. The 1.5 chains are BUFx2 and BUFx4 of the R
+       threshold (4,407 and 2,498), the slowest the flow allows. Sharing a
+       chain ahead of a port's fanout was looked at on bit 5 only, where
+       the input buffer has one load, so there is nothing to share.
+     - No fault. No cheaper chain was found, and none was tried in the
+       timer.
+     - not checked beyond bit 5
+   * - B9
+     - The count that the channel fixes are judged on.
+     - 25 edges is the first global route of 1.5. After the repair of that
+       stage (2,284 hold and 160 setup buffers) 17 remain, against 15 and 9
+       in 1.4. Every edge has free tracks and the router left none in
+       either release. The scratch route of 1.5's tree database gave 17.
+       With every M6 strap removed it had 122,499 more resources and gave
+       43, 27 of them in the north band.
+     - Weakness. The count moves by more than the fixes are meant to gain
+       when capacity is added, so "lower" and "none" are not measures.
+       Proposed fix: judge each fix on the report after the stage's repair,
+       by layer and window, and on the router's violations, taking a fix
+       only for a change well beyond 10 edges.
+     - 1.7 global-route log: edges after repair, by window; router
+       violations 0
+   * - B10
+     - Fix 1 (tree) and fix 2 (first-level muxes beside their banks).
+     - ``guides.py`` gives 397 nets with guides in both channels below the
+       band, 218 on M6 over the inner pair, as the plan says. The 35 of
+       117 muxes were not counted again (``5_1_grt.def`` was missing).
+       1.4 had the 1.4 tree and still left 15 edges, 11 of them where M6
+       leaves the west channel.
+     - No fault for fix 2, which removes a second crossing for each of 35
+       bits. Fix 1 cannot be expected to go below the 1.4 figure.
+     - ``guides.py`` and ``mux.py`` on the 1.7 guides, before and after fix
+       2
+   * - B11
+     - Fix 3, a soft blockage over the top of ``u_jacc1``'s pin edge.
+     - The run record of run 21a: a soft blockage at the channels' tops in
+       1.4 gave 36 edges along ``u_jacc1``'s pin edge. The 1.5 edges stand
+       at x 95 to 97.5 um, y 54 to 86 um, where cells drive the pins
+       sideways, not only at the mouth.
+     - Fault, minor. Fix 3 repeats a tried way that made the edge worse.
+       Proposed fix: a density limit (a partial placement blockage) over
+       the 1.5 keep-out window 90.19 to 102.47 um, 61.69 to 84.80 um, or
+       the fix dropped.
+     - 1.7 global route with and without the window: edges at the pin edge
+   * - B12
+     - The ECO's constraints in 1.3 to 1.6.
+     - The committed ``flow/eco.mk`` passes ``constraints/nbe_func.sdc``
+       (1,000 ps) and ``nbe_shift.sdc`` to every release, while the layout
+       reads ``constraints/fast`` (833 ps). ``eco.tcl`` repairs to zero.
+       ``5_4_eco.rpt`` of 1.5 was not read.
+     - Confirmed. The 1.7 ECO must read ``constraints/fast``.
+     - 1.7 ECO report: constraints read, setup at SS before and after
+   * - B13
+     - A 20 ps setup margin at 833 ps in the repair after placement, after
+       the tree and after global route.
+     - 20 ps is 2.4 % of the period. In 1.5 the repair after global route
+       ran with no setup margin and a 10 ps hold margin. The flow's timer
+       and sign-off differed by 4.8 ps on the worst path.
+     - No fault. The cost was not estimated. Endpoints between 0 and +20 ps
+       were not counted, and the margin also limits hold buffers on paths
+       with little setup slack.
+     - 1.7 record: area, leakage at TT, setup buffers and resizes, hold
+       buffers and the remaining hold slack at FF, against 1.5
+   * - B14
+     - The 1.7 kit.
+     - ``NBE_SPARE_KIT`` in ``flow/respin/config.mk`` holds 18 cells a
+       group (1.5: 15). Their tied inputs are 36 (1.5: 30), so three ties at
+       16 inputs (1.5: two), 21 cells a group, and 172 spare flops in 86
+       groups. The plan gives 20 cells and their ties, and its clock
+       section counts 86 spare flops. 1.5 reached 17.95 to 19.22 um.
+     - Fault, minor. The count must read 18 cells and three ties, and the
+       clock section 172 flops (see B1). The larger groups leave 0.8 um of
+       the 20 um reach.
+     - ``make respin-inventory``: reach of each kind under 20 um, tie
+       fanout at most 16
+
+The plan was changed before the first 1.7 layout (commit of this section).
+For B1 and B2 the spare flops are no longer joined to the ungated tree:
+every input of a spare flop, the clock among them, is held by its group's
+tie, and the flops stay off the scan chains, so that a fix joins the clock
+to a leaf net beside it, gated or free as its register needs. A copy of the
+routed 1.5 block with two spare flops' clocks on their ties was run through
+the sign-off's ``structure``, ``clocks`` and ``constrained`` checks: the
+first two passed, and ``constrained`` failed only at the scan inputs that
+the two tied flops still drove on their chains, which the 1.7 flops, off
+the chains, do not drive. For B14 the plan gives 18 cells and three ties a
+group, 172 flops and 42 tied inputs a group. For B9 and B11 the channel
+fixes are judged at the start of detailed routing and by window, and the
+blockage fix is dropped. For B7 the hold aim is stated as the FIFO
+registers' arrival and the tree's depth. B4 falls away with the join.

@@ -1737,40 +1737,38 @@ to 253.7 ps, the late spread from 29.7 to 48.0 ps, and skew from 62.3 to
 78.0 ps; without the spare flops the 1.5 tree still shows 76.4 ps, so the
 cost is the shape of the tree, not the flops' own arrivals.
 
-In 1.7 the spare flops are kept out of the tree builder's sink count and
-joined after it: the spares are made after global placement as in 1.5 with
-their clock pins left open, and after the tree is built each spare flop's
-clock pin is joined to the nearest leaf net of the ungated tree (a net
-driven by a tree buffer whose sinks are flops, reached from ``clk`` through
-buffers only), at most two spare flops a leaf. This is done before the
-repair that follows the tree, so hold and setup of the spares' own paths
-(their scan paths) are repaired with everything else and the tree's report
-includes them. ``flow/respin/spare_clocks.tcl`` does it and stops when a
-spare flop is left with no leaf.
+In 1.7 the spare flops are kept out of the tree builder's sink count by
+tying every input of each spare flop, the clock among them, to its group's
+tie, and by keeping the flops off the scan chains. A fix that takes a spare
+flop cuts its clock from the tie and joins it to the leaf net that its
+register needs, in metal.
 
-The other choice, the clock pin tied and the flop off the chains, was
-weighed and not taken:
+The first plan joined each spare flop to the nearest leaf net of the
+ungated tree after the tree was built, and was changed before any 1.7
+layout (design review, section Release 1.7 base layout, B1 and B2): all but
+333 of the 10,938 logic flops of 1.5 stand behind one of its 397 clock gates, so the 1.4
+tree has only 38 ungated leaves with a flop, most of them between x 80 and
+120 um. A spare flop's nearest ungated leaf lay a median of 23 um and up to
+79 um away, and up to 187 um at two spares a leaf, so the joined flops
+would have hung on long unbuffered clock wires and would have widened the
+skew that 1.7 must narrow. The two choices compare as follows.
 
-- Masks of the next fix. A joined flop needs only the fix's signal wires
-  (M2 to M4 in the 1.6 way). A tied flop needs its tie cut and a wire from
-  a leaf net to the clock pin: the tree's nets change, on the clock layers,
-  which a metal fix keeps frozen (``clock_tree`` in the 1.6 sign-off).
-- Timing of the next fix. A joined flop's clock arrival is that of its leaf
-  and is in the base's parasitics; a fix can be timed before it is drawn,
-  as the 1.6 trials were. A tied flop's arrival depends on a clock wire
-  that the fix draws, and the leaf it loads shifts every sink of that leaf.
-- Scan. A joined flop stays on its chain, so the chains shift through it
-  and a used spare keeps its scan path (the 1.6 fix kept its four); the
-  chains stay balanced within one flop. A tied flop off the chain is not
-  tested by shift and changes the chains' lengths when used.
-- Tie fanout. Joined flops tie only D, as in 1.5; tied clocks would add one
-  tie input a flop.
+- Masks and timing of the next fix. A tied flop takes its clock from a leaf
+  net within a few um, gated or free as the register needs (the 1.6 bit-125
+  register had to follow the output register's gate, design review M1);
+  the clock net gains a wire and a sink, so the fix's sign-off frozen list
+  cannot hold ``clock_tree``. Its arrival is that of the leaf, which the base's
+  parasitics give, plus a short wire. A joined flop would keep the tree's
+  nets unchanged but would be clocked free, far from its leaf.
+- Scan. Tied flops are not tested by shift and a used one stays off the
+  chains, so a fix's register is not scanned; the chains keep the lengths
+  of the logic alone (10,942 flops in eight chains, within one flop).
+- Tie fanout. A tied flop holds D, SI, SE and CLK on the tie, four inputs
+  where the 1.5 flop held one.
 
-The leaf load grows by one or two flop clock pins and the wire to them. The
-nearest leaf buffer is within a few um of any row point in the ungated
-regions; where a spare's group stands in a gated region (the lanes, the
-cluster buffer) its nearest ungated leaf may be farther, and the report of
-``spare_clocks.tcl`` lists each flop's leaf and distance.
+A register of a fix whose clock is joined to a gated leaf is enabled with
+that gate, which is the behaviour of the RTL register it stands for when
+the two share a gate.
 
 Input-port hold buffers
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1788,9 +1786,11 @@ for their 1.4 branch), so every bit needed about 20 ps more delay.
 
 The fix from that cause is the tree above: with the spare flops out of the
 count the ungated tree returns to the 1.4 depth, and the FIFO's registers to
-a branch of the 1.4 lateness. The count it should leave is that of 1.4:
-about 1,100 at ``u_inbound`` and 5,379 in all, plus the spares' own scan
-paths (about 20 in 1.5, one a spare flop). Two further fixes were weighed
+a branch of the 1.4 lateness. The aim is stated on the cause: the FIFO's
+registers arrive no later than in 1.4 (branch mean 241.5 ps at SS), and the
+depth table of the tree report shows no flop below depth 8. The count that
+this should leave is that of 1.4, about 1,100 at ``u_inbound`` and 5,379 in
+all. The tied spare flops have no scan path, so they need no hold buffer. Two further fixes were weighed
 for the 1.4 count itself and are not planned: an earlier branch for the
 FIFO's 1,024 registers would have to stay inside the 80 ps skew limit, and
 the tree builder does not set a branch's latency; and the kit's hold cells
@@ -1836,14 +1836,19 @@ the order they are tried, each judged at global route before the next:
    placement, a cell whose inputs are two banks' read data of one channel
    and which stands in the other channel moves to the middle of its input
    pins, before legalisation (``flow/respin/bank_muxes.tcl``). Each bit of
-   the remote pair then crosses once.
-3. A soft blockage strip over the top of ``u_jacc1``'s pin edge window, so
-   that placement leaves the M2 to M4 of the channel's mouth to the routes
-   that climb to M6 there.
+   the remote pair then crosses once. On the 1.5 global placement the script
+   finds 240 such cells and moves 50.
 
-An attempt that does not lower the count is dropped, with its figures in
-the record. Macro places change only if a fix needs it; the three above do
-not move a macro.
+Each attempt is judged by the count at the start of detailed routing (after
+the global route's repair, 17 edges in 1.5 against 25 at its first route)
+and by window (``make respin-overflow``). The count moves by several edges
+between routes of one placement (17 to 43 when the M6 straps were taken
+out of a scratch copy of the 1.5 database, which added capacity), so an
+attempt counts as a fix only where it empties a window, not where it lowers
+the total by a few edges. A soft blockage at the top of the bank channels
+was weighed and not planned, since run 21a of 1.4 gave 36 edges along
+``u_jacc1``'s pin edge with it. Macro places change only if a fix needs
+it; the two above do not move a macro.
 
 Repair margins
 ~~~~~~~~~~~~~~
@@ -1875,8 +1880,9 @@ hold gate (AO21 or AND2) from one group, so after it the flop, AO21 and
 AND2 of that group are gone, and the 1.6 inventory found 21.1 to 23.6 um
 to the next free AO21, AND2 and flop near groups 010 and 080. The 1.7 kit
 holds two flops, two AO21 and two AND2 a group, the other kinds as in 1.5
-(20 cells and their ties a group), so that one register's fix leaves a
-spare of every kind in its own group. Groups, lattice, keep-outs and ties
+(18 cells and three ties a group, 172 flops in 86 groups), so that one
+register's fix leaves a spare of every kind in its own group. The tied
+flops raise a group's tied inputs from 30 to 42. Groups, lattice, keep-outs and ties
 are those of 1.5 (18 um lattice, at most 16 inputs a tie). With every spare
 free in a new base, the farthest logic cell from a spare of each kind
 should stay under 20 um, as in 1.5 (17.95 to 19.22 um); ``make
@@ -1904,7 +1910,7 @@ What the plan expects
    * - hold buffers
      - 5,379
      - 6,905
-     - at most 5,379 and the spares' own
+     - at most 5,379
    * - setup at SS, sign-off / flow
      - +27.4 ps / not read
      - +4.8 / +0.000 ps

@@ -17,8 +17,7 @@ RESPIN_ECO_SETUP_MARGIN := 10
 
 RESPIN_MAKE = $(MAKE) --no-print-directory BUILD=$(RESPIN_BUILD) RTL_FILES="$(METAL_RTL_FILES)" \
 	SDC_DIR=$(FAST_SDC_DIR) FLOW_CONFIG=$(RESPIN_FLOW_CONFIG) FLOW_CONFIG_FILES="$(RESPIN_FLOW_FILES)" \
-	CTS_SCRIPTS="flow/clock_trunk.tcl flow/lp/clock_trunk.tcl flow/compact/clock_trunk.tcl \
-	flow/respin/clock_finish.tcl flow/respin/spare_clocks.tcl" \
+	CTS_SCRIPTS="flow/clock_trunk.tcl flow/lp/clock_trunk.tcl flow/compact/clock_trunk.tcl" \
 	STALL_SRAM_GATES="u_*.u_sram_clock_gate.u_icg/ENA u_pairfifo.u_*_clock_gate.u_icg/ENA" \
 	FLOORPLAN_RULES="$(RESPIN_FLOORPLAN_RULES)" ECO_SDC_DIR=$(FAST_SDC_DIR) \
 	ECO_SETUP_MARGIN=$(RESPIN_ECO_SETUP_MARGIN)
@@ -53,7 +52,7 @@ RESPIN_INVENTORY_DIR := $(RESPIN_BUILD)/inventory
 .PHONY: respin-inventory
 respin-inventory:
 	mkdir -p $(RESPIN_INVENTORY_DIR)
-	$(SPARE_INVENTORY) --kit flow/respin/kit.tcl $(RESPIN_RESULTS)/6_final.def --list $(RESPIN_INVENTORY_DIR)/spare_list.csv
+	$(SPARE_INVENTORY) --kit flow/respin/kit.tcl --tied-flops $(RESPIN_RESULTS)/6_final.def --list $(RESPIN_INVENTORY_DIR)/spare_list.csv
 
 # the 1.4, 1.5 and 1.7 clock trees side by side at SS: depth, arrivals and
 # skew by branch, and the hold buffers by the flop they end at
@@ -142,3 +141,15 @@ respin-clock-trunk-fault: $(METAL_SRC)/applied
 		$(LAYOUT_RUN) $(REPO_DIR)/tests/faults/trunk_off_row.tcl > $(RESPIN_LOGS)/trunk_fault.log 2>&1; status=$$?; \
 	grep "^trunk fault\|^PASS trunk\|^FAIL trunk" $(RESPIN_LOGS)/trunk_fault.log || tail -20 $(RESPIN_LOGS)/trunk_fault.log; \
 	[ $$status -eq 0 ] && grep -q "^PASS trunk fault" $(RESPIN_LOGS)/trunk_fault.log
+
+# the flow's own timer on the final block (its extraction, 6_final.spef):
+# setup and hold at each corner, for the record beside the sign-off's figures
+.PHONY: respin-flow-timing
+respin-flow-timing:
+	@status=0; $(foreach corner,SS TT FF, \
+		CORNER=$(corner) CHECKS="setup hold" LIBS="$(call corner_libs,$(corner))" PLATFORM_DIR=$(PLATFORM_DIR) \
+		ODB=$(RESPIN_RESULTS)/6_final.odb SPEF=$(RESPIN_RESULTS)/6_final.spef SDC=$(REPO_DIR)/$(FAST_SDC_DIR)/nbe_func.sdc \
+		GATE_ENABLE_PINS='$(GATE_ENABLE_PINS)' REPORT=$(RESPIN_REPORTS)/flow_timing_$(corner).txt \
+		$(LAYOUT_RUN) $(REPO_DIR)/scripts/path_report.tcl > $(RESPIN_REPORTS)/flow_timing_$(corner).log 2>&1 || status=$$?; \
+		grep "^paths \|^FAIL" $(RESPIN_REPORTS)/flow_timing_$(corner).log || tail -5 $(RESPIN_REPORTS)/flow_timing_$(corner).log;) \
+	exit $$status

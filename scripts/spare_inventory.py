@@ -7,7 +7,8 @@ The inventory prints their count and area by kind and checks that:
             of its planned master (nothing resized or removed), fixed
   tie       every data input of a spare is on a net of its own group's tie,
             and no tie holds more than --tie-fanout inputs
-  clock     every spare flop's CLK is on a clock net and its SE on scan_en's
+  clock     every spare flop's CLK is on a clock net and its SE on scan_en's;
+            with --tied-flops (release 1.7) CLK, SE and SI are on the tie as D is
   output    no spare output drives a net, except a spare flop's QN, which
             may drive only scan inputs of its chain (through buffers and inverters)
   reach     every logic cell has a spare of each kind within --reach um,
@@ -21,7 +22,7 @@ listed with every listed pin on its planned net; the others are checked as
 above, and the reach is that of the free spares, reported but not failed.
 
     python3 scripts/spare_inventory.py BLOCK.def --platform DIR [--kit TCL]
-        [--reach UM] [--tie-fanout N] [--list CSV] [--used CSV]
+        [--reach UM] [--tie-fanout N] [--list CSV] [--used CSV] [--tied-flops]
 """
 
 import argparse
@@ -168,6 +169,8 @@ def main():
     parser.add_argument("--tie-fanout", type=int, default=16)
     parser.add_argument("--list")
     parser.add_argument("--used")
+    parser.add_argument("--tied-flops", action="store_true",
+                        help="spare flops hold every input on their group's tie, the clock too (release 1.7)")
     args = parser.parse_args()
     failures = []
     try:
@@ -265,11 +268,13 @@ def main():
             net = pins_of.get((name, pin))
             if (name, pin) in planned_net:
                 continue
-            if kind == "flop" and pin == "CLK":
+            if kind == "flop" and args.tied_flops:
+                pass
+            elif kind == "flop" and pin == "CLK":
                 if net is None or not nets[net][1]:
                     failures.append(f"clock: {name}/CLK is on {net or 'no net'}, not a clock net")
                 continue
-            if kind == "flop" and pin == "SE":
+            elif kind == "flop" and pin == "SE":
                 if net is None or not any(inst == "PIN" and port == "scan_en" for inst, port in nets[net][0]) \
                         and not net.startswith("scan_en") and "scan_en" not in net:
                     # scan_en reaches flops through its buffer tree
@@ -277,7 +282,7 @@ def main():
                     if net is None or not scan_pins:
                         failures.append(f"clock: {name}/SE is on {net or 'no net'}")
                 continue
-            if kind == "flop" and pin == "SI":
+            elif kind == "flop" and pin == "SI":
                 if net is None:
                     failures.append(f"tie: {name}/SI is on no net, so the flop is off its chain")
                 continue

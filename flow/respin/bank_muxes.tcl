@@ -61,7 +61,7 @@ foreach inst [$block getInsts] {
       }
     }
   }
-  if {[dict size $sides] != 1 || [llength [lsort -unique [lmap source $sources {[$source getInst]}]]] < 2} {
+  if {[dict size $sides] != 1 || [llength [lsort -unique [lmap source $sources {$source getInst}]]] < 2} {
     continue
   }
   incr candidates

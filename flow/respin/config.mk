@@ -4,16 +4,12 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../spare/config.mk
 
 export SYNTH_NETLIST_FILES = $(REPO_DIR)/build/respin/synth/nbe.v
 
-# spares: two flops, AO21 and AND2 a group, the flops' clocks joined after the tree
+# spares: two flops, AO21 and AND2 a group, the flops tied and off the chains
 export NBE_SPARE_KIT_FILE = $(FLOW_DIR)/respin/kit.tcl
-export NBE_SPARE_CLOCK_OPEN = 1
-export NBE_SPARE_LEAF_LOAD = 2
+export NBE_SPARE_FLOPS = tied
 
 # repair: setup to a margin, so that extraction's spread leaves it positive
 export SETUP_SLACK_MARGIN = 20
-
-# clock tree: the spare flops join their leaves before the repair that follows it
-export POST_CTS_TCL = $(FLOW_DIR)/respin/clock_finish.tcl
 
 # after global placement: the drain read's first-level muxes, then the spares
 export NBE_BANK_MUXES ?= 0

@@ -40,13 +40,13 @@ set ::spare_kit {
 if {[info exists ::env(NBE_SPARE_KIT_FILE)]} {
   source $::env(NBE_SPARE_KIT_FILE)
 }
-# Release 1.7 leaves the flops' clock pins open here, so that the tree
-# builder does not count them; flow/respin/spare_clocks.tcl joins each to a
-# leaf net once the tree is built.
-set ::spare_clock_open [expr {[info exists ::env(NBE_SPARE_CLOCK_OPEN)] && $::env(NBE_SPARE_CLOCK_OPEN)}]
 set ::spare_tie_master TIELOx1_ASAP7_75t_L
 set ::spare_tie_fanout [expr {[info exists ::env(NBE_SPARE_TIE_FANOUT)] ? $::env(NBE_SPARE_TIE_FANOUT) : 16}]
-set ::spare_flop_inputs {D}
+# Release 1.7 ties every input of its spare flops, the clock too, and keeps
+# them off the chains, so that the tree builder never counts them and a fix
+# joins each to the leaf net its register needs.
+set ::spare_flops_tied [expr {[info exists ::env(NBE_SPARE_FLOPS)] && $::env(NBE_SPARE_FLOPS) eq "tied"}]
+set ::spare_flop_inputs [expr {$::spare_flops_tied ? {D SI SE CLK} : {D}}]
 
 proc spare_dbu {um} { return [expr {round($um * $::spare_dbu)}] }
 proc spare_um {dbu} { return [expr {double($dbu) / $::spare_dbu}] }
@@ -63,7 +63,10 @@ proc spare_master {name} {
 proc spare_tied_inputs {inst kind} {
   set pins {}
   foreach mterm [[$inst getMaster] getMTerms] {
-    if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} {
+    if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    if {[$mterm getSigType] eq "CLOCK" && !($kind eq "flop" && $::spare_flops_tied)} {
       continue
     }
     if {$kind eq "flop" && [lsearch -exact $::spare_flop_inputs [$mterm getName]] < 0} {
@@ -272,10 +275,10 @@ proc spare_group {tx ty window} {
       lappend cells $inst
       lappend tied {*}[spare_tied_inputs $inst $kind]
       if {$kind eq "flop"} {
-        if {!$::spare_clock_open} {
+        if {!$::spare_flops_tied} {
           [$inst findITerm CLK] connect $::spare_clock
+          [$inst findITerm SE] connect $::spare_scan_enable
         }
-        [$inst findITerm SE] connect $::spare_scan_enable
       }
     }
   }
@@ -489,6 +492,14 @@ proc spare_chain {k} {
 proc spare_centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# tied flops stay off the chains, which keep the lengths of scan_stitch.tcl
+if {$::spare_flops_tied} {
+  puts "Spare: [llength [lsearch -all -inline [lmap inst [$::spare_block getInsts] {$inst getName}] spare_*_flop_*]]\
+    flops with every input tied, off the chains"
+  global_connect
+  return
 }
 
 set chains $::env(SCAN_CHAINS)
