@@ -41,11 +41,13 @@ RESPIN_NETLIST_CHECKS := equiv scan-shift
 
 .PHONY: $(addprefix respin-,$(RESPIN_CHECKS) $(RESPIN_NETLIST_CHECKS))
 
+# RESPIN_AS_BUILT="-o PATH" reads a layout as built, without its stages
+RESPIN_AS_BUILT ?=
 $(addprefix respin-,$(RESPIN_CHECKS)): respin-%: $(METAL_SRC)/applied
-	@$(RESPIN_MAKE) $*
+	@$(RESPIN_MAKE) $* $(RESPIN_AS_BUILT)
 
 $(addprefix respin-,$(RESPIN_NETLIST_CHECKS)): respin-%: $(METAL_SRC)/applied
-	@$(RESPIN_MAKE) $* CHECK_DEF=$(RESPIN_RESULTS)/6_final.def
+	@$(RESPIN_MAKE) $* CHECK_DEF=$(RESPIN_RESULTS)/6_final.def $(RESPIN_AS_BUILT)
 
 # spare inventory of the routed 1.7 block
 RESPIN_INVENTORY_DIR := $(RESPIN_BUILD)/inventory

@@ -1,7 +1,9 @@
-.PHONY: signoff signoff-base signoff-eco signoff-lp signoff-fast signoff-compact signoff-spare signoff-metal
+.PHONY: signoff signoff-base signoff-eco signoff-lp signoff-fast signoff-compact signoff-spare signoff-metal \
+	signoff-respin
 
 # Every release from a clean checkout: the 1.0 layout, the 1.1 ECO on it, the
-# 1.2, 1.3, 1.4 and 1.5 implementations, the 1.6 metal-only ECO on 1.5, their
+# 1.2, 1.3, 1.4 and 1.5 implementations, the 1.6 metal-only ECO on 1.5, the
+# 1.7 implementation of the 1.6 RTL, their
 # hand-off views, the sign-off command with each configuration and the
 # project's own checks. Every item runs, whatever
 # failed before it. A level
@@ -41,6 +43,11 @@ METAL_SIGNOFF_CHECKS = metal-lef-check $(addprefix metal-,clock-report path-repo
 	slvt-share check-routed reset-x equiv $(METAL_NETLIST_CHECKS)) metal-equiv-fault metal-inventory \
 	metal-inventory-fault metal-layer-diff \
 	metal-layer-diff-fault metal-cases-check metal-bench-fault metal-power-breakdown
+RESPIN_SIGNOFF_OUT ?= $(BUILD)/signoff/nbe_respin
+RESPIN_SIGNOFF_LOGS ?= $(RESPIN_BUILD)/signoff-logs
+RESPIN_SIGNOFF_CHECKS = respin-lef-check $(addprefix respin-,clock-report path-report stall-slack sram-margin \
+	slvt-share check-routed reset-x $(RESPIN_NETLIST_CHECKS)) respin-same-synthesis respin-inventory \
+	respin-readback-fault respin-overflow respin-overflow-fault respin-flow-timing respin-power-breakdown
 
 # items of one level: $(1) title, $(2) configuration, $(3) its output folder,
 # $(4) hand-off target, $(5) project checks, $(6) log folder
@@ -120,9 +127,15 @@ signoff-spare: $(SPARE_RESULTS)/6_final.gds $(FAST_CASES)/generated
 signoff-metal: $(METAL_RESULTS)/6_final.gds $(METAL_BUILD)/cases/generated $(METAL_BUILD)/synth/nbe.v
 	@$(call SIGNOFF_LEVEL,release 1.6,signoff/nbe_metal.toml,$(METAL_SIGNOFF_OUT),metal-handoff-views,$(METAL_SIGNOFF_CHECKS),$(METAL_SIGNOFF_LOGS))
 
+# Release 1.7 is a new implementation of the 1.6 RTL in build/respin, whose
+# abstract must equal that of 1.6, so it comes after signoff-metal.
+signoff-respin: $(RESPIN_RESULTS)/6_final.gds $(METAL_BUILD)/cases/generated
+	@$(call SIGNOFF_LEVEL,release 1.7,signoff/nbe_respin.toml,$(RESPIN_SIGNOFF_OUT),respin-handoff-views,$(RESPIN_SIGNOFF_CHECKS),$(RESPIN_SIGNOFF_LOGS))
+
 signoff: $(RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds $(ECO_CASES)/generated $(LP_RESULTS)/6_final.gds \
 		$(LP_CASES)/generated $(FAST_RESULTS)/6_final.gds $(FAST_CASES)/generated $(COMPACT_RESULTS)/6_final.gds \
-		$(SPARE_RESULTS)/6_final.gds $(METAL_RESULTS)/6_final.gds $(METAL_BUILD)/cases/generated $(METAL_BUILD)/synth/nbe.v
+		$(SPARE_RESULTS)/6_final.gds $(METAL_RESULTS)/6_final.gds $(METAL_BUILD)/cases/generated $(METAL_BUILD)/synth/nbe.v \
+		$(RESPIN_RESULTS)/6_final.gds
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-base || status=1; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
@@ -131,4 +144,5 @@ signoff: $(RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds $(ECO_CASES)/generate
 	$(MAKE) --no-print-directory signoff-compact || status=1; \
 	$(MAKE) --no-print-directory signoff-spare || status=1; \
 	$(MAKE) --no-print-directory signoff-metal || status=1; \
+	$(MAKE) --no-print-directory signoff-respin || status=1; \
 	if [ $$status -eq 0 ]; then echo "signoff: signed off"; else echo "signoff: not signed off"; exit 1; fi

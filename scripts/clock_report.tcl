@@ -36,6 +36,7 @@ set block [ord::get_db_block]
 set sinks {}
 set flops 0
 set srams 0
+set tied_spares 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$inst getName]
@@ -47,6 +48,22 @@ foreach inst [$block getInsts] {
       }
     }
   } elseif {[regexp {^(SDF|DFF|DHL|DLL)} [$master getName]]} {
+    # a release 1.7 spare flop holds its clock on a tie until a fix joins it
+    set net [[$inst findITerm CLK] getNet]
+    set tied 0
+    if {$net ne "NULL"} {
+      foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal] && [string match TIE* [[[$pin getInst] getMaster] getName]]} {
+          set tied 1
+        }
+      }
+    }
+    if {$tied && [string match spare_* $name]} {
+      incr tied_spares
+      continue
+    } elseif {$tied} {
+      unreadable "$name/CLK is held by a tie"
+    }
     lappend sinks "$name/CLK"
     incr flops
   }
@@ -119,6 +136,9 @@ proc verdict {passed} {
   return [expr {$passed ? "PASS" : "FAIL"}]
 }
 puts [format "clock %s: %d sinks (%d flops, %d SRAM clock pins), %s" $corner [llength $late] $flops $srams $parasitics]
+if {$tied_spares} {
+  puts "clock $corner: $tied_spares spare flops with the clock on their tie are not sinks"
+}
 puts [format "clock %s: insertion min %.1f mean %.1f max %.1f ps with the late derate, limit %.0f ps: %s" $corner \
   $earliest $mean $latest $insertion_limit [verdict [expr {$latest <= $insertion_limit}]]]
 puts [format "clock %s: skew %.1f ps from the earliest early to the latest late arrival (%.1f ps among late\

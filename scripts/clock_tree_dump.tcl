@@ -87,6 +87,11 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [$inst getName]
+  # a release 1.7 spare flop holds its clock on a tie until a fix joins it
+  set net [[$inst findITerm CLK] getNet]
+  if {[string match spare_* $name] && $net ne "NULL" && [string match spare_*_tie_*_low [$net getName]]} {
+    continue
+  }
   set pin [get_pins -quiet "$name/CLK"]
   if {![llength $pin]} {
     unreadable "no timing pin $name/CLK"

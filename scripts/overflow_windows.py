@@ -3,11 +3,11 @@
 
 Reads the global-route log and the router's congestion reports (violation
 blocks with a bbox) that its global routes wrote, and prints each report's
-count by window of the south row: the bank channels below the band, the pin
+tracks over by window of the south row: the bank channels below the band, the pin
 edges of the inner banks, the channels' mouths, the pair FIFO's column and
 the rest. The last report is the route that detailed routing starts from. A
-report that cannot be read, a route that the log does not hold, or a count
-that differs from the log's fails; there is no limit.
+report that cannot be read, a route that the log does not hold, or a sum of
+tracks that differs from the log's fails; there is no limit.
 
     python3 scripts/overflow_windows.py GLOBAL_ROUTE.log CONGESTION.rpt ...
 """
@@ -35,8 +35,8 @@ def edges(log, path):
     rest = log[at:]
     following = rest.find("\nglobal_route", 1)
     part = rest if following < 0 else rest[:following]
-    found = re.search(r"GRT-9010\] (\d+) gcell edges exceed", part)
-    return int(found.group(1)) if found else 0
+    found = re.search(r"GRT-9010\] (\d+) gcell edges exceed the adjusted capacity by (\d+) tracks", part)
+    return (int(found.group(1)), int(found.group(2))) if found else (0, 0)
 
 
 def main():
@@ -47,19 +47,21 @@ def main():
         log = open(sys.argv[1]).read()
         for path in sys.argv[2:]:
             report = open(path).read()
-            total = edges(log, path)
-            boxes = re.findall(r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", report)
-            if len(boxes) != total:
-                raise ValueError(f"{len(boxes)} edges in {path}, {total} in the log")
+            total, tracks = edges(log, path)
+            blocks = re.findall(r"congestion:(\d+)\n\s*bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", report)
+            if report.count("bbox =") != len(blocks):
+                raise ValueError(f"{path} holds a violation block that cannot be read")
+            if sum(int(block[0]) for block in blocks) != tracks:
+                raise ValueError(f"{sum(int(block[0]) for block in blocks)} tracks over in {path}, {tracks} in the log")
             counts = {}
-            for box in boxes:
-                x = (float(box[0]) + float(box[2])) / 2
-                y = (float(box[1]) + float(box[3])) / 2
+            for block in blocks:
+                x = (float(block[1]) + float(block[3])) / 2
+                y = (float(block[2]) + float(block[4])) / 2
                 name = next((w[0] for w in WINDOWS if w[1] <= x < w[3] and w[2] <= y < w[4]), "elsewhere")
-                counts[name] = counts.get(name, 0) + 1
-            print(f"overflow {path.rsplit('/', 1)[-1]}: {total} gcell edges over the derated capacity")
+                counts[name] = counts.get(name, 0) + int(block[0])
+            print(f"overflow {path.rsplit('/', 1)[-1]}: {total} gcell edges over the derated capacity by {tracks} tracks")
             for name, count in sorted(counts.items(), key=lambda item: -item[1]):
-                print(f"  {name}: {count}")
+                print(f"  {name}: {count} tracks")
     except (OSError, ValueError) as error:
         print(f"FAIL overflow: {error}")
         return 2

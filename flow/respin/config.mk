@@ -9,7 +9,7 @@ export NBE_SPARE_KIT_FILE = $(FLOW_DIR)/respin/kit.tcl
 export NBE_SPARE_FLOPS = tied
 
 # repair: setup to a margin, so that extraction's spread leaves it positive
-export SETUP_SLACK_MARGIN = 20
+export SETUP_SLACK_MARGIN ?= 10
 
 # after global placement: the drain read's first-level muxes, then the spares
 export NBE_BANK_MUXES ?= 0
