@@ -2337,6 +2337,84 @@ layout.
        the 20 um reach.
      - ``make respin-inventory``: reach of each kind under 20 um, tie
        fanout at most 16
+   * - B15
+     - A gate-only fix on the stall decision of run 30. One more condition
+       is ORed into ``stall_next`` through a spare AO21, with the scatter's
+       not-reset on its second input so that reset still clears the three
+       stall registers.
+     - The decision ends in ``u_scatter._11186_`` (INVx1, at 100.59,
+       111.11 um), whose net ``u_scatter._06252_`` (6.6 fF) loads the D
+       pins of ``stall_core``, ``stall_lane[0]`` and ``stall_lane[1]``. At
+       SS they meet setup by +109.0, +96.8 and +97.9 ps. Group 052's AO21
+       takes B from the inverter over a new net of 10.36 um, A1 from the
+       stand-in condition (QN of ``u_sequencer.tag_stage[10][22]``, net
+       ``_0546_``, branch of 1.52 um) and A2 from ``_0091_`` (QN of
+       ``u_reset.rst[4]``, 0.94 um), and its output joins the decision net
+       by a branch of 2.51 um from ``stall_lane[1]``'s D pin. The
+       endpoints then meet SS by +70.5, +57.3 and +58.5 ps, so the detour
+       costs 39.5 ps. The AO21x1 drives 7.0 fF at a slew of 89.8 ps,
+       against 72.9 ps from the inverter. The new condition's own path meets SS by +567.3 ps, and the worst path
+       through ``_0546_`` falls from +164.7 to +155.6 ps. At FF the least
+       hold slack at the three D pins goes from +56.3 to +50.3 ps
+       (``stall_core``), now on the new condition's path, and the existing
+       paths through the AO21 rise to +72.1 ps.
+     - Confirmed. The fix cuts the inverter's pin from its net and takes
+       the AO21's inputs off their tie, in metal only, and keeps 59% of
+       the decision's slack.
+     - run 30 final database and extraction, fix made in the timer at SS
+       and FF. The condition is a stand-in
+   * - B16
+     - A sticky status bit on a spare flop in ``force_data[124]``, set by
+       a condition and cleared by reset. The bit must stay still while
+       ``force_ready`` holds a word, so its flop follows the output
+       register's gate (the case of M1), with its clock joined to the leaf
+       of that gate.
+     - Bits 110 to 120, ``head_saturated`` and ``head_discarded`` stand
+       on ``u_scatter.clockgate$_9``, whose subtree is one leaf,
+       ``clknet_0_u_scatter__01600_`` (a BUFx4, 13 sinks, late arrival
+       239.6 to 240.1 ps at SS). Group 017's flop is 7.14 um from the
+       nearest sink (``head_word[119]``) and group 010's 10.36 um. With
+       group 017 the flop's CLK is cut from its tie and joined there, an
+       OA21 on D takes the bit, the condition (stand-in
+       ``u_scatter._03255_``, the load value of bit 126, 4.99 um) and the
+       not-reset ``net10974`` (7.48 um), and an INVx2 on QN drives A1 and
+       the port net, cut from tie cell ``_8082__13`` and reached 52.87 um
+       from that cell's pin. At SS the D pin meets setup by +265.6 ps and
+       the port by +315.3 ps, at a port slew of 109.5 ps. At FF they hold
+       by +48.2 and +35.5 ps. The taps cost
+       ``head_saturated`` 3.5 ps (+290.4 ps) and ``drain_taken``, the worst
+       path of ``net10974``, 8.9 ps (+158.5 ps). The spare flop's clock
+       arrives 0.3 ps after the leaf's latest sink and 1.2 ps after its
+       earliest, but the branch delays every sink of the leaf by 2.0 to
+       2.4 ps at SS and 1.0 to 1.4 ps at FF. The leaf's launch paths lose
+       3.8 ps (+244.2 to +240.4 ps, bit 125 +248.2 to +244.4 ps), and
+       hold into the leaf at FF falls from +45.8 to +43.1 ps. Group 010
+       moves the leaf by 2.7 to 3.0 ps and gives the port +326.7 ps.
+     - Confirmed, in metal only. Weakness, minor. The plan gives the
+       joined flop the leaf's arrival plus a short wire and does not say
+       that the leaf itself moves. Proposed text: "Its arrival is that of
+       the leaf plus a short wire. The branch also delays the leaf's other
+       sinks (2.0 to 2.4 ps at SS for 7 um on the output register's leaf
+       of run 30), so the fix retimes every register on the leaf." The
+       nearest flop to the leaf is taken.
+     - run 30 final database and extraction, fix made in the timer at SS
+       and FF with groups 017 and 010. The condition is a stand-in, and
+       the logic was not simulated
+   * - B17
+     - The mark on the tied spare flops.
+     - In run 30 the gates, ties and tie nets are ``dont_touch`` and the
+       172 spare flops are not, as in 1.5. The specification's section
+       Spare cells gives the reason, that the tree builder must connect
+       a flop's clock pin, which no longer holds when the clock is tied.
+       The flops are all still SDFHx1_ASAP7_75t_L on their ties, since a
+       tied flop has no timed path for repair to work on, and the
+       inventory fails if one changes its cell. The trial of B16 needed
+       no change of mark on its flop.
+     - Weakness, minor. Only the inventory guards the tied flops.
+       Proposed fix: in the tied mode the flops are marked with the
+       gates, and a fix clears the mark on the flop that it uses, as the
+       specification already asks for the gates.
+     - run 30 final database read, ``flow/spare/spares.tcl`` read
 
 The plan was changed before the first 1.7 layout (commit of this section).
 For B1 and B2 the spare flops are no longer joined to the ungated tree:
@@ -2352,3 +2430,26 @@ group, 172 flops and 42 tied inputs a group. For B9 and B11 the channel
 fixes are judged at the start of detailed routing and by window, and the
 blockage fix is dropped. For B7 the hold aim is stated as the FIFO
 registers' arrival and the tree's depth. B4 falls away with the join.
+
+B15 and B16 were timed on run 30, the first routed 1.7 block, with its
+final database, the flow's extraction and the constraints of mode
+``func`` at 833 ps, one corner a session: setup at SS and hold at FF. Each
+fix was made in the timer's memory by cutting pins from their ties and
+nets and connecting them to the nets of the fix. Every touched net kept its
+routed parasitics, a cut driver's wire among them. A tapped net took a
+branch from its nearest existing pin, and each new net was a star from its
+driver, both at the platform's mean wire (32.3 ohm and 0.173 fF a micron)
+over the Manhattan distance between pin centres. These nets were read as
+parasitics over the extraction, and the database was not written. The
+block's worst setup slack at SS stayed +20.6 ps and its worst hold slack
+at FF +6.2 ps in both trials. The two conditions stand in for timing only,
+the new logic was not simulated, and no route was tried. TT, mode
+``shift`` and the block's skew with the joined flop were not timed.
+
+The plan took B16 and B17 before the final layout: the section Spare flop
+clocks says that a joined flop's branch delays its leaf's other sinks, so a
+fix retimes every register on that leaf, and the tied flops are dont_touch
+from run 33 on. Run 30 still had ``u_jacc1`` and ``u_jacc2`` in their 1.4
+places. The final 1.7 layout places the banks by lane, so the trials' cells,
+distances and slacks belong to run 30's placement, and they were not timed
+again on the final block.

@@ -1768,7 +1768,11 @@ skew that 1.7 must narrow. The two choices compare as follows.
 
 A register of a fix whose clock is joined to a gated leaf is enabled with
 that gate, which is the behaviour of the RTL register it stands for when
-the two share a gate.
+the two share a gate. The branch to the spare flop loads the leaf, so every
+register on that leaf is timed again with the fix, not the new one alone: a
+7 um branch delayed the other sinks of a leaf by 2.0 to 2.4 ps at SS in the
+design review's trial (B16). The tied flops are dont_touch like the gates
+(B17), and a fix clears the mark on the flops it uses.
 
 Input-port hold buffers
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1826,29 +1830,41 @@ ends, traced through buffers:
 
 The channels cannot be widened inside the 1.4 outline: the six 84 um macros
 of the south row and the two edge gaps (the tables' clock-gate slots)
-leave 16.15 um to each channel, the floor of the 1.4 rule. The fixes, in
-the order they are tried, each judged at global route before the next:
+leave 16.15 um to each channel, the floor of the 1.4 rule.
 
-1. The 1.7 base: spare flops out of the tree (above), and the spare
-   keep-out windows of 1.5. The tree's changed routes on M5 to M7 change the
-   channel's use of M6.
-2. The drain read's first-level muxes beside their banks: after global
-   placement, a cell whose inputs are two banks' read data of one channel
-   and which stands in the other channel moves to the middle of its input
-   pins, before legalisation (``flow/respin/bank_muxes.tcl``). Each bit of
-   the remote pair then crosses once. On the 1.5 global placement the script
-   finds 240 such cells and moves 50.
+The cause that the first 1.7 layouts found (runs 30 to 30d of the run
+record) is the lane-to-bank order. A tag group ``g`` writes banks ``2g``
+(lane 0's sum) and ``2g + 1`` (lane 1's), so lane 0's partial sums feed
+``u_jacc0`` and ``u_jacc2`` and lane 1's feed ``u_jacc1`` and ``u_jacc3``.
+With ``u_jacc0`` and ``u_jacc1`` round the west channel and ``u_jacc2`` and
+``u_jacc3`` round the east, every partial-sum bit (240 in all) has a load in
+each channel, so the partial-sum and ``add_delta`` registers stand in the
+band over the inner banks (x median 112 to 139 um in 1.5), and each
+bank's adder inputs come down through the channels' mouths. 1.7 places the
+banks by lane: ``u_jacc0`` and ``u_jacc2`` round the west channel,
+``u_jacc1`` and ``u_jacc3`` round the east, in the same four places and
+orientations, so that each lane's sums stay in its own half. The outline,
+the pins, their order and the channels are unchanged; only ``u_jacc1`` and
+``u_jacc2`` trade places.
+
+The fixes were tried in this order, each judged at global route:
+
+1. The 1.7 base (spare flops out of the tree, 20 ps repair margin, the
+   spare keep-out windows of 1.5).
+2. The drain read's first-level muxes moved beside their banks after global
+   placement (a cell whose inputs are two banks' read data of one channel,
+   standing in the other channel, moved to the middle of its input pins).
+3. The banks placed by lane, as above.
 
 Each attempt is judged by the count at the start of detailed routing (after
 the global route's repair, 17 edges in 1.5 against 25 at its first route)
 and by window (``make respin-overflow``). The count moves by several edges
-between routes of one placement (17 to 43 when the M6 straps were taken
-out of a scratch copy of the 1.5 database, which added capacity), so an
-attempt counts as a fix only where it empties a window, not where it lowers
-the total by a few edges. A soft blockage at the top of the bank channels
-was weighed and not planned, since run 21a of 1.4 gave 36 edges along
-``u_jacc1``'s pin edge with it. Macro places change only if a fix needs
-it; the two above do not move a macro.
+between routes of one placement (17 to 43 when the M6 straps were taken out
+of a scratch copy of the 1.5 database, which added capacity), so an attempt
+counts as a fix only where it empties a window, not where it lowers the
+total by a few edges. A soft blockage at the top of the bank channels was
+weighed and not tried, since run 21a of 1.4 gave 36 edges along
+``u_jacc1``'s pin edge with it.
 
 Repair margins
 ~~~~~~~~~~~~~~
@@ -2271,10 +2287,12 @@ Changes
    * - 1.7
      - the 1.6 function and RTL implemented anew as the next base layout,
        with the 1.4 outline, pins and pin order (section Base layout of
-       release 1.7): spare flops joined to leaf nets after the tree is
-       built, two flops, two AO21 and two AND2 in each spare group, setup
-       margins in every repair stage, the post-route ECO on the 1.3
-       constraints, and the channel fixes that the plan orders
+       release 1.7): spare flops with every input tied and off the scan
+       chains, so that the tree builder does not count them, two flops,
+       two AO21 and two AND2 in each spare group, a 20 ps setup margin in
+       the repair stages, the post-route ECO on the 1.3 constraints, and
+       the accumulator banks placed by lane (``u_jacc1`` and ``u_jacc2``
+       trade places)
      - the 1.5 spare flops deepened the tree (skew 78.0 ps, 1,526 more hold
        buffers), setup rested on +0.000 ps by the flow's timer, and the
        global route left gcell edges over capacity between the bank

@@ -10,9 +10,8 @@ RESPIN_RESULTS := $(RESPIN_BUILD)/flow/results/asap7/nbe/base
 RESPIN_LOGS := $(RESPIN_BUILD)/flow/logs/asap7/nbe/base
 RESPIN_REPORTS := $(RESPIN_BUILD)/flow/reports/asap7/nbe/base
 RESPIN_FLOW_CONFIG := flow/respin/config.mk
-RESPIN_FLOW_FILES := $(SPARE_FLOW_FILES) $(RESPIN_FLOW_CONFIG) flow/respin/kit.tcl flow/respin/post_global_place.tcl \
-	flow/respin/bank_muxes.tcl
-RESPIN_FLOORPLAN_RULES := --config $(RESPIN_FLOW_CONFIG) --force-channels u_jacc0:u_jacc1,u_jacc2:u_jacc3
+RESPIN_FLOW_FILES := $(SPARE_FLOW_FILES) $(RESPIN_FLOW_CONFIG) flow/respin/kit.tcl
+RESPIN_FLOORPLAN_RULES := --config $(RESPIN_FLOW_CONFIG) --force-channels u_jacc0:u_jacc2,u_jacc1:u_jacc3
 RESPIN_ECO_SETUP_MARGIN := 10
 
 RESPIN_MAKE = $(MAKE) --no-print-directory BUILD=$(RESPIN_BUILD) RTL_FILES="$(METAL_RTL_FILES)" \

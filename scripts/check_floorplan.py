@@ -394,6 +394,14 @@ def check_routed(report, design, sizes, core):
 def check_chains(report, design, settings, chains, order):
     wanted = int(settings["SCAN_CHAINS"])
     flops = {name for name, component in design["components"].items() if SCAN_FLOP.match(component["master"])}
+    net_of = {}
+    for net, pairs in design["nets"].items():
+        for component, pin in pairs:
+            net_of[(component, pin)] = net
+    # release 1.7 spare flops hold every input on their group's tie and stay off the chains
+    tied = {name for name in flops if name.startswith("spare_") and all(
+        re.match(r"spare_\d+_tie_\d+_low$", net_of.get((name, pin), "")) for pin in ("D", "SI", "SE", "CLK"))}
+    flops -= tied
     lengths = [chains[chain]["length"] for chain in sorted(chains)]
     listed = [name for chain in sorted(order) for name in order[chain]]
     balanced = len(chains) == wanted and max(lengths) - min(lengths) <= 1
@@ -401,12 +409,8 @@ def check_chains(report, design, settings, chains, order):
                 f"{len(chains)} chains of {min(lengths)} to {max(lengths)} flops (target {wanted}, within one flop)")
     report.item("chain_cover", set(listed) == flops and len(listed) == len(flops),
                 f"{len(set(listed) & flops)} of {len(flops)} scan flops on a chain, "
-                f"{len(listed) - len(set(listed))} twice, {len(set(listed) - flops)} unknown")
-
-    net_of = {}
-    for net, pairs in design["nets"].items():
-        for component, pin in pairs:
-            net_of[(component, pin)] = net
+                f"{len(listed) - len(set(listed))} twice, {len(set(listed) - flops)} unknown"
+                + (f"; {len(tied)} spare flops tied, off the chains" if tied else ""))
     drivers = {}
     for (component, pin), net in net_of.items():
         master = design["components"].get(component, {}).get("master", "")

@@ -76,12 +76,15 @@ if {$channel - 2 * $halo < 10.0} {
 }
 set row_width [expr {$fixed_width - 2 * $edge_gap + 2 * $channel}]
 set x [expr {0.054 * round(($middle - $row_width / 2) / 0.054)}]
+# Release 1.7 puts the banks of lane 0 (u_jacc0, u_jacc2) in the west channel
+# and those of lane 1 in the east, so that a lane's partial sums stay in one.
+set banks [expr {[info exists ::env(NBE_BANK_ORDER)] ? $::env(NBE_BANK_ORDER) : {u_jacc0 u_jacc1 u_jacc2 u_jacc3}}]
 foreach {wrapper orientation gap} [list \
     u_table0 R0 [expr {2 * $halo}] \
-    u_jacc0 MY $channel \
-    u_jacc1 R0 [expr {2 * $halo}] \
-    u_jacc2 MY $channel \
-    u_jacc3 R0 [expr {2 * $halo}] \
+    [lindex $banks 0] MY $channel \
+    [lindex $banks 1] R0 [expr {2 * $halo}] \
+    [lindex $banks 2] MY $channel \
+    [lindex $banks 3] R0 [expr {2 * $halo}] \
     u_table1 MY 0] {
   put_macro $sram($wrapper) $x $core_bottom $orientation
   set x [expr {$x + $bank_width + $gap}]
@@ -112,7 +115,7 @@ if {$::env(NBE_FIFO_KEEPOUT) && $::env(NBE_FIFO_PLACE) ne "southwest"} {
     [expr {$fifo_bottom - $halo}]
 }
 if {$::env(NBE_CHANNEL_KEEPOUT) ne "none"} {
-  foreach {west east} {u_jacc0 u_jacc1 u_jacc2 u_jacc3} {
+  foreach {west east} $banks {
     set left [expr {double([[$sram($west) getBBox] xMax]) / $dbu + $halo}]
     set right [expr {double([[$sram($east) getBBox] xMin]) / $dbu - $halo}]
     keep_out $left $core_bottom $right [expr {$core_bottom + 12}]

@@ -52,10 +52,13 @@ if {$::env(NBE_FIFO_PLACE) eq "southwest"} {
 }
 
 # Force port on the south edge, in the two bank channels and in the 1.0
-# order: the low half and force_valid between jacc0 and jacc1, force_ready
-# and the high half between jacc2 and jacc3.
-set west_channel [list [expr {[lindex $extent(u_jacc0) 2] + $halo}] [expr {[lindex $extent(u_jacc1) 0] - $halo}]]
-set east_channel [list [expr {[lindex $extent(u_jacc2) 2] + $halo}] [expr {[lindex $extent(u_jacc3) 0] - $halo}]]
+# order: the low half and force_valid in the west channel, force_ready and
+# the high half in the east, whichever banks stand round them.
+set banks [expr {[info exists ::env(NBE_BANK_ORDER)] ? $::env(NBE_BANK_ORDER) : {u_jacc0 u_jacc1 u_jacc2 u_jacc3}}]
+set west_channel [list [expr {[lindex $extent([lindex $banks 0]) 2] + $halo}] \
+  [expr {[lindex $extent([lindex $banks 1]) 0] - $halo}]]
+set east_channel [list [expr {[lindex $extent([lindex $banks 2]) 2] + $halo}] \
+  [expr {[lindex $extent([lindex $banks 3]) 0] - $halo}]]
 spread [concat [bits force_data 0 63] force_valid] M5 south {*}$west_channel
 spread [concat force_ready [bits force_data 64 127]] M5 south {*}$east_channel
 

@@ -9,9 +9,7 @@ export NBE_SPARE_KIT_FILE = $(FLOW_DIR)/respin/kit.tcl
 export NBE_SPARE_FLOPS = tied
 
 # repair: setup to a margin, so that extraction's spread leaves it positive
-export SETUP_SLACK_MARGIN ?= 10
+export SETUP_SLACK_MARGIN = 20
 
-# after global placement: the drain read's first-level muxes, then the spares
-export NBE_BANK_MUXES ?= 0
-export NBE_SPARE_TCL = $(FLOW_DIR)/spare/spares.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/respin/post_global_place.tcl
+# floorplan: lane 0's banks in the west channel, lane 1's in the east
+export NBE_BANK_ORDER = u_jacc0 u_jacc2 u_jacc1 u_jacc3

@@ -44,7 +44,8 @@ set ::spare_tie_master TIELOx1_ASAP7_75t_L
 set ::spare_tie_fanout [expr {[info exists ::env(NBE_SPARE_TIE_FANOUT)] ? $::env(NBE_SPARE_TIE_FANOUT) : 16}]
 # Release 1.7 ties every input of its spare flops, the clock too, and keeps
 # them off the chains, so that the tree builder never counts them and a fix
-# joins each to the leaf net its register needs.
+# joins each to the leaf net its register needs. They are then dont_touch
+# like the gates.
 set ::spare_flops_tied [expr {[info exists ::env(NBE_SPARE_FLOPS)] && $::env(NBE_SPARE_FLOPS) eq "tied"}]
 set ::spare_flop_inputs [expr {$::spare_flops_tied ? {D SI SE CLK} : {D}}]
 
@@ -296,7 +297,7 @@ proc spare_group {tx ty window} {
   }
   # connected first: a dont_touch cell's pins can no longer change
   foreach inst $cells {
-    if {![string match *_flop* [$inst getName]]} {
+    if {$::spare_flops_tied || ![string match *_flop* [$inst getName]]} {
       $inst setDoNotTouch 1
     }
   }
