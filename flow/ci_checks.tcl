@@ -45,9 +45,35 @@ check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops >
 set in [open $report]
 set text [read $in]
 close $in
-set warnings [regexp -all -inline -line {^Warning: .*$} $text]
-result "constrained" [llength $warnings] \
-  [expr {[llength $warnings] ? [join $warnings "; "] : "no unconstrained endpoint, unclocked register or loop"}]
+set warnings {}
+set tied 0
+foreach block [regexp -all -inline {Warning: [^\n]*(?:\n  [^\n]*)*} $text] {
+  set lines [split $block "\n"]
+  if {![string match "*unclocked register/latch pins*" [lindex $lines 0]]} {
+    lappend warnings [lindex $lines 0]
+    continue
+  }
+  # release 1.7 spare flops hold their clocks on their ties until a fix joins them
+  set others {}
+  foreach pin [lrange $lines 1 end] {
+    set pin [string trim $pin]
+    set inst [[ord::get_db_block] findInst [file dirname $pin]]
+    set net [expr {$inst eq "NULL" ? "NULL" : [[$inst findITerm [file tail $pin]] getNet]}]
+    if {[string match spare_* [file dirname $pin]] && $net ne "NULL" && [string match spare_*_tie_*_low [$net getName]]} {
+      incr tied
+    } else {
+      lappend others $pin
+    }
+  }
+  if {[llength $others]} {
+    lappend warnings "Warning: [llength $others] unclocked register/latch pins, such as [lindex $others 0]"
+  }
+}
+set constrained [expr {[llength $warnings] ? [join $warnings "; "] : "no unconstrained endpoint, unclocked register or loop"}]
+if {$tied} {
+  append constrained " ($tied spare flop clocks on their ties left out)"
+}
+result "constrained" [llength $warnings] $constrained
 
 # supplies: every supply pin on a net of its kind, and each net's grid in one piece
 set block [ord::get_db_block]

@@ -154,3 +154,11 @@ respin-flow-timing:
 		$(LAYOUT_RUN) $(REPO_DIR)/scripts/path_report.tcl > $(RESPIN_REPORTS)/flow_timing_$(corner).log 2>&1 || status=$$?; \
 		grep "^paths \|^FAIL" $(RESPIN_REPORTS)/flow_timing_$(corner).log || tail -5 $(RESPIN_REPORTS)/flow_timing_$(corner).log;) \
 	exit $$status
+
+# the horizontal demand of the global route that detailed routing starts
+# from, with its edges over capacity in red
+.PHONY: respin-congestion-map
+respin-congestion-map:
+	@python3 scripts/congestion_map.py $(RESPIN_RESULTS)/route.guide $(RESPIN_RESULTS)/5_1_grt.def \
+		$(RESPIN_REPORTS)/congestion_post_recover_power.rpt $(RESPIN_REPORTS)/congestion_map.ppm
+	magick $(RESPIN_REPORTS)/congestion_map.ppm -resize 200% -colors 64 $(RESPIN_REPORTS)/congestion_map.png

@@ -389,6 +389,76 @@ SRAMs' typical-only views are estimates.
      - 0
      - 9,635, 9,695, 9,826, 9,925, 9,990, 10,260, 10,260
      - "Runs 27 to 29: release 1.6, the discard report in metal only"
+   * - 30
+     - 23504cb
+     - 1.7 base through GDS: tied spare flops, 20 ps repair margin, ECO on the 1.3 constraints (flow SS +26.3)
+     - not signed off
+     - not signed off
+     - +6.2 (FF, flow)
+     - 40 at first route, 31 at detailed route
+     - not run
+     - not read
+     - "Runs 30 to 33: release 1.7, the next base layout"
+   * - 30b
+     - 23504cb
+     - global route: as 30 with the drain-read muxes moved beside their banks
+     - not signed off
+     - not signed off
+     - not read
+     - 32, 19
+     - not routed
+     - not read
+     - "Runs 30 to 33: release 1.7, the next base layout"
+   * - 30c
+     - f38dd2d
+     - global route: as 30b, repair margin 10 ps
+     - not signed off
+     - not signed off
+     - not read
+     - 46, 36
+     - not routed
+     - not read
+     - "Runs 30 to 33: release 1.7, the next base layout"
+   * - 30d
+     - f38dd2d
+     - global route: as 30, repair margin 10 ps
+     - not signed off
+     - not signed off
+     - not read
+     - 55, 45
+     - not routed
+     - not read
+     - "Runs 30 to 33: release 1.7, the next base layout"
+   * - 31
+     - 4cd2ced (work tree before it)
+     - through GDS: as 30b with the banks placed by lane (no mux left to move; flow SS +25.1)
+     - not signed off
+     - not signed off
+     - +9.6 (FF, flow)
+     - 1, 1
+     - not run
+     - not read
+     - "Runs 30 to 33: release 1.7, the next base layout"
+   * - 31b
+     - 4cd2ced (work tree before it)
+     - global route: as 30 with the banks placed by lane
+     - not signed off
+     - not signed off
+     - not read
+     - 1, 1
+     - not routed
+     - not read
+     - "Runs 30 to 33: release 1.7, the next base layout"
+   * - 32
+     - 4cd2ced
+     - 1.7 work tree, signed off with --record: SIGNOFF PASS nbe_respin
+     - +28.5
+     - 0
+     - +9.3 (FF)
+     - 1, 1; 0 router violations
+     - 0
+     - 10,184
+     - "Runs 30 to 33: release 1.7, the next base layout"
 
 Runs 03 to 05 are estimated after the tree, with propagated clocks at SS and
 FF together. Runs 06 to 19 and 22 to 28 are sign-off's readings with extracted
@@ -427,3 +497,11 @@ each of its 86 spare groups framed in red.
 
 ``nbe_metal_routed.png`` shows run 28's 1.6 block with the 20 spares of the
 fix in red and the nets that it routed again in yellow.
+
+``nbe_respin_routed.png`` shows run 32's 1.7 block, routed and filled, with
+the banks placed by lane and each of its 86 spare groups framed in red.
+
+``nbe_respin_congestion.png`` shows the horizontal demand of the global
+route that detailed routing starts from, 1.5 (run 24) on the left and 1.7
+(run 32) on the right, with the gcell edges over the derated capacity in
+red.

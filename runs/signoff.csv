@@ -83,6 +83,20 @@ nbe_metal,setup_slack_ns,0.004826
 nbe_metal,synth_cells,53620
 nbe_metal,timed_endpoints,47586
 nbe_metal,wire_length_um,545993
+nbe_respin,bench_cycles,11920
+nbe_respin,bench_sustained_pct,99.69
+nbe_respin,cell_area_um2,10184.2
+nbe_respin,core_area_um2,35984.1
+nbe_respin,die_area_um2,37665.9
+nbe_respin,excepted_endpoints,0
+nbe_respin,exceptions,2
+nbe_respin,hold_slack_ns,0.009272
+nbe_respin,period_ns,0.833
+nbe_respin,power_mw,73.3073
+nbe_respin,setup_slack_ns,0.028543
+nbe_respin,synth_cells,53620
+nbe_respin,timed_endpoints,47422
+nbe_respin,wire_length_um,517394
 nbe_spare,bench_cycles,11920
 nbe_spare,bench_sustained_pct,99.69
 nbe_spare,cell_area_um2,10259.6
