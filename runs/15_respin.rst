@@ -1,4 +1,4 @@
-Runs 30 to 33: release 1.7, the next base layout
+Runs 30 to 34: release 1.7, the next base layout
 =================================================
 
 Release 1.7 is the 1.6 function laid out anew as the base for the next
@@ -328,12 +328,35 @@ cells, 208.1 um2), 258 ties of at most 16 inputs, 172 flops with D, SI, SE
 and CLK on their ties and no output on a net, every kind within 17.77 to
 19.12 um of every logic cell. The spare list goes with the hand-off views.
 
+Run 34: the reducer held in the band
+------------------------------------
+
+Run 34 asked whether the reducer's late branch comes from its registers'
+spread. A build outside ``build/respin`` put all 2,425 ``u_reducer`` cells
+in a placement region over the band (x 78 to 152 um, y 86.2 to 128 um,
+a group that global placement keeps inside its box; the script and config
+stayed in the scratch folder and are not committed). The reducer's
+registers then stood at y 88.6 to 124.5 um (5% to 95%), but the cells it
+displaced filled the west channel:
+
+.. code-block:: text
+
+   overflow congestion_post_recover_power.rpt: 126 gcell edges over the derated capacity by 126 tracks
+     west channel: 61 tracks
+   clock SS: insertion min 276.7 mean 295.9 max 352.8 ps with the late derate, limit 350 ps: FAIL
+   clock SS: skew 117.1 ps from the earliest early to the latest late arrival, limit 80 ps: FAIL
+
+Setup at SS by the flow fell to +17.9 ps. The latest sink was again a
+reducer flop, so the branch's depth does not come from the spread alone,
+and the region was dropped. Run 32 keeps the best figure, 259.2 ps.
+
 What failed or went unchecked
 -----------------------------
 
 - Insertion at SS is 259.2 ps, 6.3 ps later than 1.4's, for the cause
-  above. Two layouts of the plan were made (runs 30 and 32); no attempt aimed
-  at the reducer's branch was made.
+  above. Runs 30 (261.3 ps, spare flops off the tree) and 32 (259.2 ps,
+  banks by lane) came closer; run 34 aimed at the reducer's branch and made
+  it worse (next section).
 - One gcell edge stays one track over the derated capacity at the start of
   detailed routing (aim: none). Three fixes were tried (runs 30, 30b, 31).
 - The post-route ECO now reads the 1.3 constraints with a 10 ps setup
