@@ -296,6 +296,13 @@ The aims of the plan against run 32:
    * - 0 router violations
      - 0
      - met
+   * - the FIFO's registers arrive no later than in 1.4 (the plan's own aim)
+     - mean 246.9 ps at SS (1.4: 242.0, 1.5: 260.4); 997 hold buffers at
+       them (1.4: 1,083)
+     - missed by 4.9 ps
+   * - no flop below depth 8 (the plan's own aim)
+     - 555 at depth 9: the reducer's 481, the cluster buffer's 74
+     - missed
 
 Clock tree and hold buffers
 ---------------------------
