@@ -956,6 +956,10 @@ their places and layers, and obstructions, ``make respin-lef-check``). It is
 implemented anew through the whole flow, so its cells, wires, clock tree
 and grid vias are new, and so are its timing views. ``u_jacc1`` and
 ``u_jacc2`` trade places inside the block, which a top does not see.
+The figures below are from run 32 (record "Runs 30 to 35: release 1.7,
+the next base layout"); run 35, ``make signoff`` from a clean checkout of
+commit d3d5f00, built the same final layout byte for byte and signed it
+off, and its views are release 1.7's.
 
 What a top sees change:
 

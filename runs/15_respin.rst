@@ -1,4 +1,4 @@
-Runs 30 to 34: release 1.7, the next base layout
+Runs 30 to 35: release 1.7, the next base layout
 =================================================
 
 Release 1.7 is the 1.6 function laid out anew as the base for the next
@@ -356,6 +356,69 @@ displaced filled the west channel:
 Setup at SS by the flow fell to +17.9 ps. The latest sink was again a
 reducer flop, so the branch's depth does not come from the spread alone,
 and the region was dropped. Run 32 keeps the best figure, 259.2 ps.
+
+Runs 33 and 35: the clean checkout
+----------------------------------
+
+Run 33, ``make signoff`` from a clean checkout of commit 3c81bee, rebuilt
+all eight final layouts equal to those named below and signed off 1.0 to
+1.3; its machine was shut down while 1.4 was being signed off, so it has
+no verdict and run 35 took its place.
+
+Run 35 is ``make signoff`` from a clean checkout of commit d3d5f00, beside
+the locked limits, on eight threads: 161 minutes. It rebuilt all
+eight releases with final DEFs byte-identical to run 29's for 1.0 to 1.6
+(d7563705..., 78ae8914..., 08c437c4..., 1601b1c7..., 8c2d6d5d...,
+119666fb..., c6fe4f10...) and to run 32's for 1.7 (637dfe23...), and
+signed off every level:
+
+.. code-block:: text
+
+   SIGNOFF PASS nbe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS nbe_eco: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS nbe_lp: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS nbe_fast: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS nbe_compact: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS nbe_spare: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS nbe_metal: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS nbe_respin: 31 passed; not applicable: antenna, rebuilt, levels
+   release 1.7: 19 passed, 0 failed
+   signoff: signed off
+
+The project's checks passed 13, 14, 18, 18, 14, 17, 20 and 19 of as many.
+The 1.7 record check found each of run 32's 14 recorded figures again, and
+the sign-off's figures of 1.7 equal run 32's (setup at SS +28.5 ps, hold
+at FF +9.3 ps, 68,026 cells, 10,184 um2, 73.31 mW). The post-route ECO of
+1.7 found no end to repair (flow: setup at SS +25.1 ps, hold at FF +9.6
+ps) and changed nothing. At the mutant check the survivors are 4 (the
+cluster buffer's held read enable inverted) and 16 (a constant bit in the
+sequencer's tag stage), as in 1.4 to 1.6; neither is in the saturation or
+discard logic.
+
+The views of 1.7 were written again on run 35's build with its run number
+(``make respin-handoff-views RUN=35``): the manifest names commit d3d5f00
+and run 35, every file that it lists has the sha256 of the views that
+``make signoff`` wrote on the same build (LEF 82dade80..., GDS
+932a5f3b...), the
+stand-alone constraints read back with 11.4 to 30.0 ps more slack than the
+block's own, as on run 32, and ``make respin-lef-check`` passes against
+1.6's abstract.
+
+``signoff run signoff/nbe_respin.toml --release``, once on run 35's build:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1122 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS nbe_respin: 31 passed; not applicable: antenna, rebuilt, levels
+
+At the release bars the mutants are 28 of 30 (survivors 4 and 16) and the
+control mutants 17 of 20 (survivors 91, 92 and 95, which only the rule
+checks' extra bench catches), as in 1.4 to 1.6; the ``rtl`` check again
+rests 87 of 34,480 compare points on 20,000 random cycles.
+
+CI passed 40 of 40 steps in 1,088 s on a clean clone of commit d3d5f00
+with an empty home folder on six threads, beside run 35.
 
 What failed or went unchecked
 -----------------------------

@@ -398,7 +398,7 @@ SRAMs' typical-only views are estimates.
      - 40 at first route, 31 at detailed route
      - not run
      - not read
-     - "Runs 30 to 34: release 1.7, the next base layout"
+     - "Runs 30 to 35: release 1.7, the next base layout"
    * - 30b
      - 23504cb
      - global route: as 30 with the drain-read muxes moved beside their banks
@@ -408,7 +408,7 @@ SRAMs' typical-only views are estimates.
      - 32, 19
      - not routed
      - not read
-     - "Runs 30 to 34: release 1.7, the next base layout"
+     - "Runs 30 to 35: release 1.7, the next base layout"
    * - 30c
      - f38dd2d
      - global route: as 30b, repair margin 10 ps
@@ -418,7 +418,7 @@ SRAMs' typical-only views are estimates.
      - 46, 36
      - not routed
      - not read
-     - "Runs 30 to 34: release 1.7, the next base layout"
+     - "Runs 30 to 35: release 1.7, the next base layout"
    * - 30d
      - f38dd2d
      - global route: as 30, repair margin 10 ps
@@ -428,7 +428,7 @@ SRAMs' typical-only views are estimates.
      - 55, 45
      - not routed
      - not read
-     - "Runs 30 to 34: release 1.7, the next base layout"
+     - "Runs 30 to 35: release 1.7, the next base layout"
    * - 31
      - 4cd2ced (work tree before it)
      - through GDS: as 30b with the banks placed by lane (no mux left to move; flow SS +25.1)
@@ -438,7 +438,7 @@ SRAMs' typical-only views are estimates.
      - 1, 1
      - not run
      - not read
-     - "Runs 30 to 34: release 1.7, the next base layout"
+     - "Runs 30 to 35: release 1.7, the next base layout"
    * - 31b
      - 4cd2ced (work tree before it)
      - global route: as 30 with the banks placed by lane
@@ -448,7 +448,7 @@ SRAMs' typical-only views are estimates.
      - 1, 1
      - not routed
      - not read
-     - "Runs 30 to 34: release 1.7, the next base layout"
+     - "Runs 30 to 35: release 1.7, the next base layout"
    * - 32
      - 4cd2ced
      - 1.7 work tree, signed off with --record: SIGNOFF PASS nbe_respin
@@ -458,7 +458,17 @@ SRAMs' typical-only views are estimates.
      - 1, 1; 0 router violations
      - 0
      - 10,184
-     - "Runs 30 to 34: release 1.7, the next base layout"
+     - "Runs 30 to 35: release 1.7, the next base layout"
+   * - 33
+     - 3c81bee
+     - make signoff, clean checkout: all eight final layouts rebuilt equal, 1.0 to 1.3 signed off, stopped with the machine during 1.4; no verdict
+     - 1.0 to 1.3 as run 35; the rest not signed off
+     - 1.0 to 1.3: 0
+     - 1.0 to 1.3 as run 35
+     - layouts equal to run 35's
+     - 1.0 to 1.3: 0
+     - as run 35 (same layouts)
+     - "Runs 30 to 35: release 1.7, the next base layout"
    * - 34
      - 3c81bee (work tree, with a scratch region not committed)
      - through GDS: 1.7 with the reducer's cells held in a region over the band
@@ -468,7 +478,17 @@ SRAMs' typical-only views are estimates.
      - 144, 126
      - not run
      - not read
-     - "Runs 30 to 34: release 1.7, the next base layout"
+     - "Runs 30 to 35: release 1.7, the next base layout"
+   * - 35
+     - d3d5f00
+     - make signoff, clean checkout, all eight signed off: release 1.7
+     - +24.1 (1.0), +19.3 (1.1), +30.4 (1.2), +15.8 (1.3), +27.4 (1.4), +4.8 (1.5), +4.8 (1.6), +28.5 (1.7)
+     - 0
+     - +9.9, +9.9, +10.0, +10.0, +8.7, +8.8, +8.8, +9.3 (FF)
+     - as runs 26, 29 and 32; 1.7 1, 1 and 0 router violations
+     - 0
+     - 9,635, 9,695, 9,826, 9,925, 9,990, 10,260, 10,260, 10,184
+     - "Runs 30 to 35: release 1.7, the next base layout"
 
 Runs 03 to 05 are estimated after the tree, with propagated clocks at SS and
 FF together. Runs 06 to 19 and 22 to 28 are sign-off's readings with extracted
