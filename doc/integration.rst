@@ -414,8 +414,11 @@ transition is 250 ps.
      - 500 ps
      - 4,000 ps
 
-Every minimum input and output delay is 0 ps. Force bits 126 to 120 are zero
-by the force word's format, so those outputs are constant.
+Every minimum input and output delay is 0 ps. The force bits that the force
+word's format holds at zero are constant outputs: bits 126 to 120 in release
+1.0, bits 125 to 120 in releases 1.1 to 1.5 and bits 124 to 120 from release
+1.6. Bit 126 is the saturation flag from 1.1 and bit 125 the discard flag
+from 1.6 (interface, section Drain), so a top must not tie them off.
 
 Stall path
 ----------

@@ -89,7 +89,9 @@ Both streams use valid and ready. A beat or word is transferred at the rising
 edge of ``clk`` that ends a cycle in which valid and ready are both high.
 
 * ``in_valid`` may rise at any time. Once high it must stay high, with
-  ``in_data`` unchanged, until the beat is transferred.
+  ``in_data`` unchanged, until the beat is transferred. A reset ends this
+  rule: from cycle 1 of a reset the host may drop ``in_valid`` or change
+  ``in_data``.
 * ``in_ready`` may fall while ``in_valid`` is low or high. It is low during
   reset, during the post-reset clear, and whenever the two-entry skid at the
   port is full.
@@ -114,10 +116,10 @@ readable registers.
      - zero
    * - coordinate SRAMs (256 clusters)
      - coordinate load
-     - unknown, and kept across a reset
+     - unknown; a reset does not clear them
    * - force tables (256 segments, one copy per lane)
      - table write
-     - unknown, and kept across a reset
+     - unknown; a reset does not clear them
    * - force accumulators (1,024 atoms)
      - pair-list entries; cleared by a drain
      - zero after the post-reset clear
@@ -126,9 +128,7 @@ readable registers.
        drain
      - clear
 
-A coordinate load or table write that a reset interrupts leaves the clusters
-or segments it had not finished undefined. The host reloads both after every
-reset.
+The host reloads both after every reset, before a pair-list entry uses them.
 
 Ordering
 --------
@@ -155,8 +155,9 @@ Drain
 A drain returns 1,024 force words, word ``w`` holding atom slot ``w mod 4`` of
 cluster ``w / 4``, and zeroes each accumulator behind the read. Bit 127 is set
 on word 1,023 and clear on every other word. With ``force_ready`` high the
-words leave at one a cycle. A drain with no entries since the last drain
-returns 1,024 zero words (with the last flag on the final one).
+words leave at one a cycle. From a drain's first word until word 1,023 has
+been taken, ``force_valid`` stays high. A drain with no entries since the
+last drain returns 1,024 zero words (with the last flag on the final one).
 
 From release 1.1, bit 126 of word 1,023 is the saturation flag. It is set
 when at least one pair of an entry that follows both the previous drain and

@@ -511,8 +511,9 @@ with the reads in flight, has room, and it learns of words taken at the port
 one cycle late through a registered flag. The queue's head is the output
 register: ``force_ready`` drives its load enable and the select of the entry
 behind it directly, so a word is never lost or repeated, and the drain runs
-at one word a cycle while ``force_ready`` stays high. The drain ends with its
-last zero write.
+at one word a cycle while ``force_ready`` stays high. From a drain's first
+word until word 1,023 has been taken, ``force_valid`` stays high. The drain
+ends with its last zero write.
 
 Saturation report
 ~~~~~~~~~~~~~~~~~
@@ -2223,6 +2224,11 @@ header beat is accepted to the cycle in which the drain's first force word is
 valid. ``C`` includes the pipeline's fill and drain, every stall and every
 flush, so the figure is a lower bound on the rate inside the list. The
 specification requires at least 85%.
+
+The list is the ``workload`` case: 1,255 entries in 14 whole i lists, taken
+from the 19,654-entry pair list of 256 four-site waters (box edge 1.973 nm,
+list radius 0.95 nm). It gives 99.69% (run 35). The full list
+(``waterbox_full``, ``make waterbox``) gives 99.98% (run 36).
 
 Changes
 -------
