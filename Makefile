@@ -361,7 +361,9 @@ include flow/compact.mk
 include flow/spare.mk
 include flow/metal.mk
 include flow/respin.mk
+include flow/fix.mk
 include eco/metal/bench.mk
+include eco/fix/bench.mk
 include scripts/area_budget.mk
 include lp/bench.mk
 include lp/held_reads.mk

@@ -1,9 +1,9 @@
 .PHONY: signoff signoff-base signoff-eco signoff-lp signoff-fast signoff-compact signoff-spare signoff-metal \
-	signoff-respin
+	signoff-respin signoff-fix
 
 # Every release from a clean checkout: the 1.0 layout, the 1.1 ECO on it, the
 # 1.2, 1.3, 1.4 and 1.5 implementations, the 1.6 metal-only ECO on 1.5, the
-# 1.7 implementation of the 1.6 RTL, their
+# 1.7 implementation of the 1.6 RTL, the 1.7.1 metal-only ECO on 1.7, their
 # hand-off views, the sign-off command with each configuration and the
 # project's own checks. Every item runs, whatever
 # failed before it. A level
@@ -48,6 +48,12 @@ RESPIN_SIGNOFF_LOGS ?= $(RESPIN_BUILD)/signoff-logs
 RESPIN_SIGNOFF_CHECKS = respin-lef-check $(addprefix respin-,clock-report path-report stall-slack sram-margin \
 	slvt-share check-routed reset-x $(RESPIN_NETLIST_CHECKS)) respin-same-synthesis respin-inventory \
 	respin-readback-fault respin-overflow respin-overflow-fault respin-flow-timing respin-power-breakdown
+FIX_SIGNOFF_OUT ?= $(BUILD)/signoff/nbe_fix
+FIX_SIGNOFF_LOGS ?= $(FIX_BUILD)/signoff-logs
+FIX_SIGNOFF_CHECKS = fix-lef-check $(addprefix fix-,clock-report path-report stall-slack sram-margin \
+	slvt-share check-routed reset-x $(FIX_NETLIST_CHECKS)) fix-port-paths fix-readback-fault fix-inventory \
+	fix-inventory-fault fix-layer-diff fix-layer-diff-fault fix-cases-check fix-bench fix-bench-four-state \
+	fix-bench-fault fix-power-breakdown
 
 # items of one level: $(1) title, $(2) configuration, $(3) its output folder,
 # $(4) hand-off target, $(5) project checks, $(6) log folder
@@ -132,10 +138,15 @@ signoff-metal: $(METAL_RESULTS)/6_final.gds $(METAL_BUILD)/cases/generated $(MET
 signoff-respin: $(RESPIN_RESULTS)/6_final.gds $(METAL_BUILD)/cases/generated
 	@$(call SIGNOFF_LEVEL,release 1.7,signoff/nbe_respin.toml,$(RESPIN_SIGNOFF_OUT),respin-handoff-views,$(RESPIN_SIGNOFF_CHECKS),$(RESPIN_SIGNOFF_LOGS))
 
+# Release 1.7.1 is a metal-only ECO on the routed 1.7 block in build/fix,
+# whose abstract must equal that of 1.7, so it comes after signoff-respin.
+signoff-fix: $(FIX_RESULTS)/6_final.gds $(FIX_BUILD)/cases/generated $(FIX_BUILD)/synth/nbe.v
+	@$(call SIGNOFF_LEVEL,release 1.7.1,signoff/nbe_fix.toml,$(FIX_SIGNOFF_OUT),fix-handoff-views,$(FIX_SIGNOFF_CHECKS),$(FIX_SIGNOFF_LOGS))
+
 signoff: $(RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds $(ECO_CASES)/generated $(LP_RESULTS)/6_final.gds \
 		$(LP_CASES)/generated $(FAST_RESULTS)/6_final.gds $(FAST_CASES)/generated $(COMPACT_RESULTS)/6_final.gds \
 		$(SPARE_RESULTS)/6_final.gds $(METAL_RESULTS)/6_final.gds $(METAL_BUILD)/cases/generated $(METAL_BUILD)/synth/nbe.v \
-		$(RESPIN_RESULTS)/6_final.gds
+		$(RESPIN_RESULTS)/6_final.gds $(FIX_RESULTS)/6_final.gds $(FIX_BUILD)/cases/generated $(FIX_BUILD)/synth/nbe.v
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-base || status=1; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
@@ -145,4 +156,5 @@ signoff: $(RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds $(ECO_CASES)/generate
 	$(MAKE) --no-print-directory signoff-spare || status=1; \
 	$(MAKE) --no-print-directory signoff-metal || status=1; \
 	$(MAKE) --no-print-directory signoff-respin || status=1; \
+	$(MAKE) --no-print-directory signoff-fix || status=1; \
 	if [ $$status -eq 0 ]; then echo "signoff: signed off"; else echo "signoff: not signed off"; exit 1; fi

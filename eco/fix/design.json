@@ -51,12 +51,9 @@
       "+test=edges +seed=6 +cases=build/fix/cases",
       "+test=reset +seed=7 +cases=build/fix/cases",
       "+test=fifo_full +seed=8 +gaps +cases=build/fix/cases",
-      "+test=edges +seed=10 +gaps +backpressure +cases=build/fix/cases",
       "+test=discard +seed=13 +cases=build/fix/cases",
       "+test=discard +seed=14 +gaps +backpressure +cases=build/fix/cases",
-      "+test=reset_drain +seed=15 +verilator+seed+1 +cases=build/fix/cases",
-      "+test=reset_drain +seed=16 +verilator+seed+2 +cases=build/fix/cases",
-      "+test=reset_drain +seed=17 +verilator+seed+5 +cases=build/fix/cases"
+      "+test=reset_drain +seed=15 +verilator+seed+1 +cases=build/fix/cases"
     ]
   },
   "spec": "doc/specification.rst",

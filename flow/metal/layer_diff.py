@@ -207,7 +207,7 @@ def read_connections(path):
                 if not line.strip() or line.startswith("#"):
                     continue
                 words = line.split()
-                if len(words) != 4 or words[0] not in ("input", "output"):
+                if len(words) != 4 or words[0] not in ("input", "output", "logic"):
                     raise Failure(f"{path} line {number} is not 'direction instance pin net'")
                 rows.append(words)
     except OSError as error:
@@ -320,6 +320,8 @@ def main():
     parser.add_argument("--layer-names")
     parser.add_argument("--used")
     parser.add_argument("--picture", nargs=2, metavar=("DIE", "MARKED"))
+    parser.add_argument("--no-port-tie", action="store_true",
+                        help="the plan holds no port that a tie cell held (release 1.7.1 on)")
     args = parser.parse_args()
     out = []
     failures = []
@@ -376,13 +378,17 @@ def main():
         for pin in pins:
             pin_nets[pin] = name
     planned = {net for _direction, _instance, _pin, net in connections}
-    planned.add("force_data[125]")
-    planned.add("force_data_125_tie")
+    if not args.no_port_tie:
+        planned.add("force_data[125]")
+        planned.add("force_data_125_tie")
     ties = set()
+    left = set()
     for direction, instance, pin, _net in connections:
         if direction == "input" and (instance, pin) in pin_nets:
             ties.add(pin_nets[(instance, pin)])
-    planned |= ties
+        if direction == "logic" and (instance, pin) in pin_nets:
+            left.add(pin_nets[(instance, pin)])
+    planned |= ties | left
     changed = {}
     for name in set(before.nets) | set(after.nets):
         pins_before, shapes_before = before.nets.get(name, (frozenset(), frozenset()))
@@ -421,8 +427,12 @@ def main():
     others = sorted(name for name in changed if name not in planned)
     say()
     say(f"nets: {len(before.nets)} before, {len(after.nets)} after, {len(changed)} changed")
-    say(f"nets of the plan: {len(planned)} ({len(ties)} spare tie nets, the port net force_data[125], the net of its old tie and the "
-        f"nets of the connection list), {len(plan_changed)} changed, {len(plan_same)} unchanged")
+    if args.no_port_tie:
+        say(f"nets of the plan: {len(planned)} ({len(ties)} spare tie nets, {len(left)} nets that a logic input left and "
+            f"the nets of the connection list), {len(plan_changed)} changed, {len(plan_same)} unchanged")
+    else:
+        say(f"nets of the plan: {len(planned)} ({len(ties)} spare tie nets, the port net force_data[125], the net of its "
+            f"old tie and the nets of the connection list), {len(plan_changed)} changed, {len(plan_same)} unchanged")
     for name in plan_changed:
         say(net_line(name))
     for name in plan_same:
