@@ -361,7 +361,7 @@ Reset
 ``rst_n`` is active low and synchronous to ``clk``. It meets a single flop at
 the west edge, reaches every unit three cycles after the pin through two
 further stages of replicated flops, and must be asserted for at least 8
-cycles. From the fifth cycle of reset on, ``in_ready`` and ``force_valid``
+cycles. From the fourth cycle of reset on, ``in_ready`` and ``force_valid``
 are low. Once the units leave reset, the scatter writes zero to every address
 of the four accumulator banks, which takes 256 cycles, and ``in_ready`` rises
 260 cycles after the first cycle in which ``rst_n`` is high. The coordinate

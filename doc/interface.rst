@@ -77,10 +77,11 @@ Ports
      - south
      - the receiver takes a word in this cycle
 
-Every port meets a flop at the block edge. ``force_data`` and
-``force_valid`` are flop outputs, and ``in_ready`` is a flop output gated by
-the parser's reset copy. ``force_ready`` drives the load enable of the force
-output register directly.
+Every port meets a flop at the block edge. ``force_data`` and ``scan_out``
+are plain flop outputs. ``in_ready`` is a flop output gated by the parser's
+reset copy, and ``force_valid`` a flop output gated by the scatter's reset
+copy (a plain flop output in releases 1.0 to 1.7). ``force_ready`` drives the
+load enable of the force output register directly.
 
 Handshakes
 ----------
@@ -92,11 +93,12 @@ edge of ``clk`` that ends a cycle in which valid and ready are both high.
   ``in_data`` unchanged, until the beat is transferred. A reset ends this
   rule: from cycle 1 of a reset the host may drop ``in_valid`` or change
   ``in_data``.
-* ``in_ready`` may fall while ``in_valid`` is low or high. It is low during
-  reset, during the post-reset clear, and whenever the two-entry skid at the
-  port is full.
+* ``in_ready`` may fall while ``in_valid`` is low or high. It is low from
+  cycle 4 of a reset until the post-reset clear has finished (section
+  Reset), and whenever the two-entry skid at the port is full.
 * ``force_valid`` stays high, with ``force_data`` unchanged, until the word is
-  transferred. ``force_ready`` may change in any cycle, and a word is taken
+  transferred. It is low from cycle 4 of a reset until the post-reset clear
+  has finished. ``force_ready`` may change in any cycle, and a word is taken
   exactly once.
 
 Registers
@@ -229,11 +231,14 @@ Reset
 -----
 
 ``rst_n`` must be held low for at least 8 cycles. Counting the first cycle in
-which ``rst_n`` is low as cycle 1, the units' reset takes effect at the end of
-cycle 4. ``in_ready`` and ``force_valid`` may still be high in cycles 1 to 4.
-A beat taken then is lost with the rest of the engine's state, and a force
-word taken then is a correct word of the interrupted drain. From cycle 5 until the post-reset clear has finished, ``in_ready`` and
-``force_valid`` are low and no transfer takes place on either port.
+which ``rst_n`` is low as cycle 1, the units' reset copies are asserted from
+cycle 4, and the units' reset takes effect at the end of that cycle.
+``in_ready`` and ``force_valid`` may still be high in cycles 1 to 3. A beat
+taken then is lost, and a word taken then is a correct word of the
+interrupted drain. From cycle 4 until the post-reset clear has finished, both
+are low and no transfer takes place on either port. In releases 1.0 to 1.7,
+``force_valid`` can also be high in cycle 4, and a word taken then is a
+correct word of the interrupted drain.
 
 The units leave reset three cycles after ``rst_n`` rises, and the post-reset
 clear then takes 256 cycles. ``in_ready`` rises 260 cycles after the first

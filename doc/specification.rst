@@ -2209,6 +2209,58 @@ every 21.6 um, VSS half a pitch above VDD, which gives 360 feed points per
 net. The SRAMs count at their specified power of one access every cycle, and
 the logic at the activity of the workload run.
 
+Force-port mask of release 1.7.1
+--------------------------------
+
+In releases 1.0 to 1.7, ``force_valid`` is the output register's valid flop,
+which the scatter's reset clears only at the end of cycle 4 of a reset. With
+``force_ready`` high a word can therefore leave in cycle 4, while the
+scatter's reset copy is asserted. Release 1.7.1 drives the port as that flop
+AND NOT the scatter's reset copy (``u_reset.rst[4]``), as ``in_ready`` is
+masked by the parser's copy, so both ports are low from cycle 4 of a reset.
+The queue, the credits and the output register's load enable still follow
+the flop, which the same reset clears, so no cycle count and no force word
+changes. The flop keeps its name, and the synthesis of the 1.7.1 RTL has the
+10,942 flops of 1.7.
+
+The change is made in metal only on the routed 1.7 block, with one spare
+AND2. ``flow/fix/plan.py`` finds the nets in the 1.7 final netlist by their
+function, as for the 1.6 fix (section Gate-level fix), and takes the free
+NOR2 or AND2 spare that needs the least wire to its three joins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - net
+     - joins
+     - distance
+   * - ``spare_076_and2_0/A``
+     - ``net1302``, the flop's value at the port's old buffer
+     - ``_7126_``
+     - 9.0 um
+   * - ``spare_076_and2_0/B``
+     - ``_0091_``, the reset copy's QN
+     - ``u_reset.rst[4]``
+     - 108.0 um
+   * - ``spare_076_and2_0/Y``
+     - ``force_valid``
+     - the port pin
+     - 18.4 um
+   * - ``output1302/Y``
+     - ``force_valid_unloaded``, a net with no load
+     - the port's old ``BUFx2``, left in place
+     -
+
+The reset input is taken at the copy's own output. The copy stands at the
+north of the scatter (78.5, 119.3 um), and its buffer tree reaches the port's
+corner only from its fourth stage. Each stage costs 50 to 66 ps at SS, so
+an input from that stage leaves the port at -23.4 ps, while the 108 um
+branch from the root leaves +183.4 ps at SS (1.7: +223.8 ps) and +65.4 ps
+of hold at FF (1.7: +68.0 ps). The spare drives the port itself, so the net
+that fed the old buffer keeps its wires and only gains a branch. The base
+layers, the cells, their places and the clock tree stay those of 1.7.
+
 Sustained rate
 --------------
 
@@ -2303,3 +2355,11 @@ Changes
        buffers), setup rested on +0.000 ps by the flow's timer, and the
        global route left gcell edges over capacity between the bank
        channels
+   * - 1.7.1
+     - ``force_valid`` masked by the scatter's reset copy, so that it is low
+       from cycle 4 of a reset, as ``in_ready`` is (section Force-port mask
+       of release 1.7.1); one spare AND2 of 1.7 joined in metal only on the
+       routed 1.7 block
+     - with ``force_ready`` high a word was transferred in cycle 4 of a
+       reset, while the scatter's reset copy was asserted, and no port may
+       accept a transfer while the logic behind it is in reset
