@@ -2226,7 +2226,9 @@ changes. The flop keeps its name, and the synthesis of the 1.7.1 RTL has the
 The change is made in metal only on the routed 1.7 block, with one spare
 AND2. ``flow/fix/plan.py`` finds the nets in the 1.7 final netlist by their
 function, as for the 1.6 fix (section Gate-level fix), and takes the free
-NOR2 or AND2 spare that needs the least wire to its three joins.
+NOR2 or AND2 spare that needs the least wire to its three joins. The spare
+feeds the port's own output buffer, since every port must be driven by a
+buffer.
 
 .. list-table::
    :header-rows: 1
@@ -2236,7 +2238,7 @@ NOR2 or AND2 spare that needs the least wire to its three joins.
      - joins
      - distance
    * - ``spare_076_and2_0/A``
-     - ``net1302``, the flop's value at the port's old buffer
+     - ``net1302``, the flop's value
      - ``_7126_``
      - 9.0 um
    * - ``spare_076_and2_0/B``
@@ -2244,22 +2246,18 @@ NOR2 or AND2 spare that needs the least wire to its three joins.
      - ``u_reset.rst[4]``
      - 108.0 um
    * - ``spare_076_and2_0/Y``
-     - ``force_valid``
-     - the port pin
-     - 18.4 um
-   * - ``output1302/Y``
-     - ``force_valid_unloaded``, a net with no load
-     - the port's old ``BUFx2``, left in place
-     -
+     - ``force_port_valid``, new
+     - ``output1302/A``, the port's ``BUFx2``
+     - 15.7 um
 
 The reset input is taken at the copy's own output. The copy stands at the
 north of the scatter (78.5, 119.3 um), and its buffer tree reaches the port's
 corner only from its fourth stage. Each stage costs 50 to 66 ps at SS, so
 an input from that stage leaves the port at -23.4 ps, while the 108 um
-branch from the root leaves +183.4 ps at SS (1.7: +223.8 ps) and +65.4 ps
-of hold at FF (1.7: +68.0 ps). The spare drives the port itself, so the net
-that fed the old buffer keeps its wires and only gains a branch. The base
-layers, the cells, their places and the clock tree stay those of 1.7.
+branch from the root leaves +149.6 ps at SS (1.7: +223.8 ps) and +75.9 ps
+of hold at FF (1.7: +68.0 ps). ``net1302`` leaves the buffer's input, so its
+wires are routed again. The base layers, the cells, their places and the
+clock tree stay those of 1.7.
 
 Sustained rate
 --------------

@@ -32,12 +32,13 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The plan's nets: the port net that the spare drives, the two nets it taps,
-# the tie net that its inputs leave and the new net of the port's old
-# buffer, and up to 2 neighbours that the router moves.
+# The plan's nets: the spare's new output, the net that it taps at the
+# reset copy, the tie net that its inputs leave and the net that the port
+# buffer's input leaves, which is routed again and taps the spare too; and
+# the neighbours that the router moves round that net (4 in run 36).
 [[goal]]
 figure = "nets_rerouted"
-max = 7
+max = 10
 
 [[mode]]
 name = "func"
