@@ -55,6 +55,20 @@ nbe_fast,setup_slack_ns,0.015844
 nbe_fast,synth_cells,53648
 nbe_fast,timed_endpoints,47404
 nbe_fast,wire_length_um,541518
+nbe_fix,bench_cycles,11920
+nbe_fix,bench_sustained_pct,99.69
+nbe_fix,cell_area_um2,10184.2
+nbe_fix,core_area_um2,35984.1
+nbe_fix,die_area_um2,37665.9
+nbe_fix,excepted_endpoints,0
+nbe_fix,exceptions,2
+nbe_fix,hold_slack_ns,0.009272
+nbe_fix,period_ns,0.833
+nbe_fix,power_mw,73.3074
+nbe_fix,setup_slack_ns,0.028543
+nbe_fix,synth_cells,53821
+nbe_fix,timed_endpoints,47422
+nbe_fix,wire_length_um,517519
 nbe_lp,bench_cycles,11920
 nbe_lp,bench_sustained_pct,99.69
 nbe_lp,cell_area_um2,9826.23
