@@ -994,6 +994,35 @@ were timed on the first 1.7 layout (design review B15 and B16).
 section Hand-off views into ``build/respin/handoff``, with the spare list,
 and reads each stand-alone constraint file back against the 1.7 views.
 
+Release 1.7.1
+-------------
+
+Release 1.7.1 is a drop-in replacement for 1.7. Its abstract is 1.7's byte
+for byte (``make fix-lef-check``), its cells, their places and the clock
+tree are 1.7's, and only wires and vias on M1 to M7 change. ``force_valid``
+is now low from cycle 4 of a reset (interface, section Reset), and nothing
+else at the ports changes. The figures below are from run 36 (record "Runs
+36 and 37: release 1.7.1, the force-port mask in metal only").
+
+What a top sees change:
+
+* ``force_valid`` is an AND of the output register's valid flop and the
+  scatter's inverted reset copy, driven through the port's buffer, so its
+  arcs in the timing views start at both flops. It has +149.6 ps of setup
+  at SS against its 333 ps budget (1.7: +223.8 ps) and +75.9 ps of hold at
+  FF (1.7: +68.0 ps).
+* The stand-alone constraints count the port delays from the same mean
+  clock arrival as 1.7 (227.0, 174.4 and 145.6 ps at SS, TT and FF) and
+  read back against the 1.7.1 views with 9.2 to 30.0 ps more slack than the
+  block's own constraints give. Setup inside the block, hold, power
+  (73.31 mW) and static drop are 1.7's within 0.2 ps, 0.01 mW and 0.01%.
+* One spare is used (``spare_076_and2_0``); ``nbe_spares.csv`` lists it as
+  used and the other 1,805 as free, and ``nbe_changed_layers.txt`` gives the
+  nets and masks that changed.
+
+``make fix-handoff-views`` writes the views of 1.7.1 into
+``build/fix/handoff`` by the rules of section Hand-off views.
+
 Hierarchy
 ---------
 

@@ -489,6 +489,36 @@ SRAMs' typical-only views are estimates.
      - 0
      - 9,635, 9,695, 9,826, 9,925, 9,990, 10,260, 10,260, 10,184
      - "Runs 30 to 35: release 1.7, the next base layout"
+   * - 36a
+     - c41463a (work tree after it)
+     - 1.7.1 ECO on the routed 1.7 block: a spare NOR2 fed from stage 4 of the reset copy's tree
+     - -23.4 at ``force_valid`` (flow)
+     - not signed off
+     - not read
+     - 0 router violations
+     - not run
+     - 10,184
+     - "Runs 36 and 37: release 1.7.1, the force-port mask in metal only"
+   * - 36b
+     - a023e50
+     - as 36a, a spare AND2 fed from the copy's own QN, driving the port; sign-off failed on the port's buffer
+     - +28.5 (+183.4 at ``force_valid``)
+     - 0
+     - +9.3 (FF)
+     - 0 router violations
+     - 0
+     - 10,184
+     - "Runs 36 and 37: release 1.7.1, the force-port mask in metal only"
+   * - 36
+     - d7c2507
+     - 1.7.1 work tree, the AND2 feeding the port's buffer, signed off with --record: SIGNOFF PASS nbe_fix
+     - +28.5 (+149.6 at ``force_valid``)
+     - 0
+     - +9.3 (FF)
+     - 0 router violations, 8 nets rerouted
+     - 0
+     - 10,184
+     - "Runs 36 and 37: release 1.7.1, the force-port mask in metal only"
 
 Runs 03 to 05 are estimated after the tree, with propagated clocks at SS and
 FF together. Runs 06 to 19 and 22 to 28 are sign-off's readings with extracted
@@ -530,6 +560,9 @@ fix in red and the nets that it routed again in yellow.
 
 ``nbe_respin_routed.png`` shows run 32's 1.7 block, routed and filled, with
 the banks placed by lane and each of its 86 spare groups framed in red.
+
+``nbe_fix_routed.png`` shows run 36's 1.7.1 block with the used spare in
+red and the nets of the fix in yellow.
 
 ``nbe_respin_congestion.png`` shows the horizontal demand of the global
 route that detailed routing starts from, 1.5 (run 24) on the left and 1.7
