@@ -80,8 +80,8 @@ Ports
 Every port meets a flop at the block edge. ``force_data`` and ``scan_out``
 are plain flop outputs. ``in_ready`` is a flop output gated by the parser's
 reset copy, and ``force_valid`` a flop output gated by the scatter's reset
-copy (a plain flop output in releases 1.0 to 1.7). ``force_ready`` drives the
-load enable of the force output register directly.
+copy. ``force_ready`` drives the load enable of the force output register
+directly.
 
 Handshakes
 ----------
