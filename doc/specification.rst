@@ -2212,16 +2212,13 @@ the logic at the activity of the workload run.
 Force-port mask of release 1.7.1
 --------------------------------
 
-In releases 1.0 to 1.7, ``force_valid`` is the output register's valid flop,
-which the scatter's reset clears only at the end of cycle 4 of a reset. With
-``force_ready`` high a word can therefore leave in cycle 4, while the
-scatter's reset copy is asserted. Release 1.7.1 drives the port as that flop
+Release 1.7.1 drives ``force_valid`` as the output register's valid flop
 AND NOT the scatter's reset copy (``u_reset.rst[4]``), as ``in_ready`` is
-masked by the parser's copy, so both ports are low from cycle 4 of a reset.
-The queue, the credits and the output register's load enable still follow
-the flop, which the same reset clears, so no cycle count and no force word
-changes. The flop keeps its name, and the synthesis of the 1.7.1 RTL has the
-10,942 flops of 1.7.
+masked by the parser's copy, so both ports are low from cycle 4 of a reset
+(interface, section Reset). The queue, the credits and the output
+register's load enable still follow the flop, which the same reset clears,
+so no cycle count and no force word changes. The flop keeps its name, and
+the synthesis of the 1.7.1 RTL has the 10,942 flops of 1.7.
 
 The change is made in metal only on the routed 1.7 block, with one spare
 AND2. ``flow/fix/plan.py`` finds the nets in the 1.7 final netlist by their
