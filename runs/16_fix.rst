@@ -159,6 +159,46 @@ cycles).
 ``nbe_fix_routed.png`` shows run 36 with the used spare in red and the
 plan's nets in yellow (``make fix-picture``).
 
+Run 37
+------
+
+``make signoff`` from a clean checkout of commit 9a5b763, beside the locked
+limits, on eight threads, took 148 minutes. The clone was made at commit
+d7c2507, whose layout inputs are those of 9a5b763 (the commit between them
+adds the recorded figures), and make built the final layouts of 1.0 to 1.7
+there first, in 19 minutes; ``make signoff`` at 9a5b763 then found them up
+to date and built 1.7.1. The final DEFs equal run 35's for 1.0 to 1.7
+(d7563705..., 78ae8914..., 08c437c4..., 1601b1c7..., 8c2d6d5d...,
+119666fb..., c6fe4f10..., 637dfe23...) and run 36's for 1.7.1
+(8822773d...), and every level signed off:
+
+.. code-block:: text
+
+   SIGNOFF PASS nbe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS nbe_eco: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS nbe_lp: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS nbe_fast: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS nbe_compact: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS nbe_spare: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS nbe_metal: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS nbe_respin: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS nbe_fix: 31 passed; not applicable: antenna, rebuilt, levels
+   release 1.7.1: 22 passed, 0 failed
+   signoff: signed off
+
+The levels passed 13, 14, 18, 18, 14, 17, 20, 19 and 22 items. The 1.7.1
+record check found run 36's recorded figures again (16 of 16 items).
+The views of 1.7.1 were written again on run 37's build with its run number
+(``make fix-handoff-views RUN=37``; GDS sha256 a79d22c4..., LEF 82dade80...,
+the LEF equal to 1.7's byte for byte), and ``make fix-lef-check`` passes on
+them.
+
+``signoff run signoff/nbe_fix.toml --release``, once on run 37's build:
+"SIGNOFF PASS nbe_fix: 31 passed; not applicable: antenna, rebuilt,
+levels". At the release bars the mutants are 28 of 30 (survivors 4 and
+16) and the control mutants 17 of 20 (survivors 91, 92 and 95, which only
+the rule checks' extra bench catches), as in 1.4 to 1.7.
+
 What failed or went unchecked
 -----------------------------
 

@@ -519,6 +519,16 @@ SRAMs' typical-only views are estimates.
      - 0
      - 10,184
      - "Runs 36 and 37: release 1.7.1, the force-port mask in metal only"
+   * - 37
+     - 9a5b763
+     - make signoff, clean checkout, all nine signed off: release 1.7.1
+     - as run 35 for 1.0 to 1.7; +28.5 (1.7.1)
+     - 0
+     - as run 35 for 1.0 to 1.7; +9.3 (FF, 1.7.1)
+     - layouts equal to runs 35 and 36
+     - 0
+     - as runs 35 and 36 (same layouts)
+     - "Runs 36 and 37: release 1.7.1, the force-port mask in metal only"
 
 Runs 03 to 05 are estimated after the tree, with propagated clocks at SS and
 FF together. Runs 06 to 19 and 22 to 28 are sign-off's readings with extracted
