@@ -21,9 +21,10 @@ The 1.7.1 bench judges ``in_ready`` and ``force_valid`` from cycle 4 of
 every reset (was 5). The new ``reset_drain`` runs cut four drains with
 resets of 8 cycles at word offsets of 100 to 1,020 with ``force_ready``
 high, and start from three random states, so that cycle 4 of the first
-reset is judged too. On the 1.7 RTL, and on the ``unmasked`` fault that puts
-1.7's port back into the 1.7.1 RTL, seven two-state runs and the three
-four-state ``reset_drain`` runs fail:
+reset is judged too. On the ``unmasked`` fault, which puts 1.7's port back
+into the 1.7.1 RTL, seven two-state runs and the three four-state
+``reset_drain`` runs fail, and the same seven two-state runs fail on the
+1.7 RTL:
 
 .. code-block:: text
 
